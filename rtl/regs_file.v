@@ -186,625 +186,4890 @@ module regs_file (
     input  wire [15:0] sts_desc_number
 );
 
-    // values sit in 32-bit slots and each register uses only its own bits
-    /* verilator lint_off UNUSEDSIGNAL */
-
     localparam [2:0] ST_OK    = 3'd0;
     localparam [2:0] ST_BUSY  = 3'd2;
     localparam [2:0] ST_ERROR = 3'd3;
 
-    // decode
-    reg        hit;
-    reg [2:0]  domain;
-    reg [1:0]  kind;
-    reg        blocking;
-    reg [7:0]  index;
-    reg [31:0] mask;
+    localparam [1:0] KIND_WRITE = 2'd0;
+    localparam [1:0] KIND_CMD   = 2'd1;
+    localparam [1:0] KIND_READ  = 2'd2;
+    localparam [1:0] KIND_VALUE = 2'd3;
+
+    localparam [1:0] FOR_ENTRY = 2'd0;
+    localparam [1:0] FOR_VALUE = 2'd1;
+    localparam [1:0] FOR_RESET = 2'd2;
+
+    // store with the live rw values at 0, their reset values at 64 and the decode from 128
+    (* no_rw_check *)
+    reg  [31:0] store [0:511];
+    reg         st_read;
+    reg         st_write;
+    reg  [8:0]  st_address;
+    reg  [31:0] st_data;
+    reg  [31:0] st_q;
+    reg  [5:0]  fetch_slot;
+    wire [3:0] grant;
+    integer k;
+
+    initial begin
+        for (k = 0; k < 512; k = k + 1)
+            store[k] = 32'd0;
+        store[0] = 32'h0007ffff;
+        store[1] = 32'h0007ffff;
+        store[3] = 32'h00008000;
+        store[17] = 32'h00004000;
+        store[20] = 32'h00004000;
+        store[32] = 32'h01001401;
+        store[34] = 32'h01001400;
+        store[36] = 32'h00000008;
+        store[37] = 32'h00000001;
+        store[38] = 32'h0000001f;
+        store[40] = 32'h0000000f;
+        store[41] = 32'h52464d01;
+        store[42] = 32'hc0a8010a;
+        store[44] = 32'h00000244;
+        store[45] = 32'h00000004;
+        store[46] = 32'h00000007;
+        store[48] = 32'h00000001;
+        store[64] = 32'h0007ffff;
+        store[65] = 32'h0007ffff;
+        store[67] = 32'h00008000;
+        store[81] = 32'h00004000;
+        store[84] = 32'h00004000;
+        store[96] = 32'h01001401;
+        store[98] = 32'h01001400;
+        store[100] = 32'h00000008;
+        store[101] = 32'h00000001;
+        store[102] = 32'h0000001f;
+        store[104] = 32'h0000000f;
+        store[105] = 32'h52464d01;
+        store[106] = 32'hc0a8010a;
+        store[108] = 32'h00000244;
+        store[109] = 32'h00000004;
+        store[110] = 32'h00000007;
+        store[112] = 32'h00000001;
+        store[128] = 32'h003e0083;
+        store[129] = 32'h00000103;
+        store[130] = 32'h001eb043;
+        store[131] = 32'h003ea443;
+        store[132] = 32'h003ea843;
+        store[133] = 32'h000e2c83;
+        store[134] = 32'h001e2883;
+        store[136] = 32'h003e0483;
+        store[137] = 32'h003e0883;
+        store[138] = 32'h003e0c83;
+        store[139] = 32'h003e1083;
+        store[144] = 32'h00089861;
+        store[145] = 32'h00169061;
+        store[146] = 32'h000e9461;
+        store[147] = 32'h00308061;
+        store[148] = 32'h00308461;
+        store[149] = 32'h00308861;
+        store[150] = 32'h00308c61;
+        store[151] = 32'h00009c61;
+        store[152] = 32'h00000121;
+        store[160] = 32'h002604a1;
+        store[161] = 32'h001430a1;
+        store[162] = 32'h001e08a1;
+        store[163] = 32'h001e0ca1;
+        store[164] = 32'h001e10a1;
+        store[165] = 32'h001e14a1;
+        store[166] = 32'h001e18a1;
+        store[167] = 32'h001e1ca1;
+        store[168] = 32'h001e20a1;
+        store[169] = 32'h001e24a1;
+        store[170] = 32'h001e28a1;
+        store[171] = 32'h001e2ca1;
+        store[172] = 32'h003e00a1;
+        store[176] = 32'h000a5c49;
+        store[177] = 32'h000c1845;
+        store[178] = 32'h000c1c45;
+        store[179] = 32'h000c2045;
+        store[180] = 32'h000c2445;
+        store[181] = 32'h000c2845;
+        store[182] = 32'h000c2c45;
+        store[184] = 32'h000a1085;
+        store[185] = 32'h00220c85;
+        store[192] = 32'h00071889;
+        store[193] = 32'h000b0889;
+        store[194] = 32'h000b0c89;
+        store[195] = 32'h000b1089;
+        store[196] = 32'h00091489;
+        store[197] = 32'h001ee089;
+        store[198] = 32'h001ee489;
+        store[208] = 32'h001e1045;
+        store[209] = 32'h001e1445;
+        store[210] = 32'h00220845;
+        store[211] = 32'h00220c45;
+        store[224] = 32'h00240045;
+        store[225] = 32'h00240445;
+        store[226] = 32'h003e0085;
+        store[227] = 32'h003e0485;
+        store[228] = 32'h003e0885;
+        store[240] = 32'h001e4849;
+        store[241] = 32'h001e4c49;
+        store[242] = 32'h00224049;
+        store[243] = 32'h00224449;
+        store[244] = 32'h00006049;
+        store[248] = 32'h00052089;
+        store[256] = 32'h000ca051;
+        store[257] = 32'h003e0089;
+        store[258] = 32'h001ee889;
+        store[259] = 32'h003e0489;
+        store[260] = 32'h001eec89;
+        store[261] = 32'h0026dc89;
+        store[262] = 32'h003e0091;
+        store[263] = 32'h003e0491;
+        store[264] = 32'h003e0891;
+        store[265] = 32'h003e0c91;
+        store[266] = 32'h001e1091;
+        store[267] = 32'h001e1491;
+        store[272] = 32'h003e0889;
+        store[273] = 32'h003e0c89;
+        store[274] = 32'h003e1089;
+        store[275] = 32'h003e1489;
+        store[276] = 32'h003e1889;
+        store[277] = 32'h00170489;
+        store[288] = 32'h00000109;
+        store[289] = 32'h00006449;
+        store[290] = 32'h00165449;
+        store[291] = 32'h001c5049;
+        store[292] = 32'h00006849;
+        store[293] = 32'h000e5849;
+        store[296] = 32'h002ed889;
+        store[297] = 32'h003e1c89;
+        store[298] = 32'h001ef089;
+        store[299] = 32'h003e2089;
+        store[304] = 32'h00003483;
+        store[305] = 32'h00000703;
+        store[306] = 32'h00043083;
+        store[307] = 32'h003e1483;
+        store[320] = 32'h002eac43;
+        store[321] = 32'h0002bc43;
+        store[322] = 32'h0004b843;
+        store[323] = 32'h000eb443;
+        store[324] = 32'h00000b03;
+        store[328] = 32'h002e2483;
+        store[329] = 32'h003e1883;
+        store[336] = 32'h003e2489;
+        store[337] = 32'h001ef489;
+        store[338] = 32'h003e2889;
+        store[339] = 32'h00000509;
+        store[340] = 32'h003e2c89;
+        store[341] = 32'h0030d489;
+        store[342] = 32'h00071c89;
+        store[343] = 32'h001ef889;
+        store[344] = 32'h001efc89;
+        store[358] = 32'h003e3089;
+        store[359] = 32'h003e3489;
+        store[360] = 32'h003e3889;
+        store[361] = 32'h003e3c89;
+        store[362] = 32'h003e4089;
+        store[374] = 32'h003e4489;
+        store[375] = 32'h003e4889;
+        store[376] = 32'h003e4c89;
+        store[377] = 32'h003e5089;
+        store[378] = 32'h003e5489;
+        store[390] = 32'h003e5889;
+        store[391] = 32'h003e5c89;
+        store[392] = 32'h003e6089;
+        store[393] = 32'h003e6489;
+        store[394] = 32'h003e6889;
+        store[406] = 32'h003e6c89;
+        store[407] = 32'h003e7089;
+        store[408] = 32'h003e7489;
+        store[409] = 32'h003e7889;
+        store[410] = 32'h003e7c89;
+        store[422] = 32'h003e8089;
+        store[423] = 32'h003e8489;
+        store[424] = 32'h003e8889;
+        store[425] = 32'h003e8c89;
+        store[426] = 32'h003e9089;
+        store[438] = 32'h003e9489;
+        store[439] = 32'h003e9889;
+        store[440] = 32'h003e9c89;
+        store[441] = 32'h003ea089;
+        store[442] = 32'h003ea489;
+        store[454] = 32'h003ea889;
+        store[455] = 32'h003eac89;
+        store[456] = 32'h003eb089;
+        store[457] = 32'h003eb489;
+        store[458] = 32'h003eb889;
+        store[470] = 32'h003ebc89;
+        store[471] = 32'h003ec089;
+        store[472] = 32'h003ec489;
+        store[473] = 32'h003ec889;
+        store[474] = 32'h003ecc89;
+        store[480] = 32'h0000c043;
+        store[481] = 32'h003e1c83;
+        store[482] = 32'h003e2083;
+        store[483] = 32'h003ed089;
+        store[484] = 32'h001f0089;
+    end
+
+    // The store is read in every cycle, by the access or else by a copy, and each reader takes
+    // its word from loaded two cycles later. loaded sits beside the block RAM because the
+    // clock-to-output time of a DP16KD without output register leaves little of the cycle.
+    // No word is read in the cycle that writes it, so Yosys is told not to build a bypass.
+    wire [8:0]  read_address = st_read ? st_address : {3'd0, fetch_slot};
+    reg  [31:0] loaded;
+
+    always @(posedge reg_clk) begin
+        if (st_write)
+            store[st_address] <= st_data;
+        st_q <= store[read_address];
+        loaded <= st_q;
+    end
+
+    // address decode, a page of 16 addresses to its row in the store
+    reg        page_hit;
+    reg [4:0]  page_row;
 
     always @(*) begin
-        hit = 1'b0;
-        domain = 3'd0;
-        kind = 2'd0;
-        blocking = 1'b0;
-        index = 8'd0;
-        mask = 32'd0;
-        case (acc_addr)
-            24'h000000: begin hit = 1'b1; domain = 3'd0; kind = 2'd2; blocking = 1'b0; index = 8'd0; mask = 32'hffffffff; end
-            24'h000001: begin hit = 1'b1; domain = 3'd0; kind = 2'd1; blocking = 1'b0; index = 8'd0; mask = 32'h00000001; end
-            24'h000002: begin hit = 1'b1; domain = 3'd0; kind = 2'd0; blocking = 1'b0; index = 8'd0; mask = 32'h0000ffff; end
-            24'h000003: begin hit = 1'b1; domain = 3'd0; kind = 2'd0; blocking = 1'b0; index = 8'd1; mask = 32'hffffffff; end
-            24'h000004: begin hit = 1'b1; domain = 3'd0; kind = 2'd0; blocking = 1'b0; index = 8'd2; mask = 32'hffffffff; end
-            24'h000005: begin hit = 1'b1; domain = 3'd0; kind = 2'd2; blocking = 1'b0; index = 8'd1; mask = 32'h000000ff; end
-            24'h000006: begin hit = 1'b1; domain = 3'd0; kind = 2'd2; blocking = 1'b0; index = 8'd2; mask = 32'h0000ffff; end
-            24'h000008: begin hit = 1'b1; domain = 3'd0; kind = 2'd2; blocking = 1'b0; index = 8'd3; mask = 32'hffffffff; end
-            24'h000009: begin hit = 1'b1; domain = 3'd0; kind = 2'd2; blocking = 1'b0; index = 8'd4; mask = 32'hffffffff; end
-            24'h00000a: begin hit = 1'b1; domain = 3'd0; kind = 2'd2; blocking = 1'b0; index = 8'd5; mask = 32'hffffffff; end
-            24'h00000b: begin hit = 1'b1; domain = 3'd0; kind = 2'd2; blocking = 1'b0; index = 8'd6; mask = 32'hffffffff; end
-            24'h000080: begin hit = 1'b1; domain = 3'd4; kind = 2'd0; blocking = 1'b0; index = 8'd0; mask = 32'h0000001f; end
-            24'h000081: begin hit = 1'b1; domain = 3'd4; kind = 2'd0; blocking = 1'b0; index = 8'd1; mask = 32'h00000fff; end
-            24'h000082: begin hit = 1'b1; domain = 3'd4; kind = 2'd0; blocking = 1'b0; index = 8'd2; mask = 32'h000000ff; end
-            24'h000083: begin hit = 1'b1; domain = 3'd4; kind = 2'd0; blocking = 1'b0; index = 8'd3; mask = 32'h01ffffff; end
-            24'h000084: begin hit = 1'b1; domain = 3'd4; kind = 2'd0; blocking = 1'b0; index = 8'd4; mask = 32'h01ffffff; end
-            24'h000085: begin hit = 1'b1; domain = 3'd4; kind = 2'd0; blocking = 1'b0; index = 8'd5; mask = 32'h01ffffff; end
-            24'h000086: begin hit = 1'b1; domain = 3'd4; kind = 2'd0; blocking = 1'b0; index = 8'd6; mask = 32'h01ffffff; end
-            24'h000087: begin hit = 1'b1; domain = 3'd4; kind = 2'd0; blocking = 1'b0; index = 8'd7; mask = 32'h00000001; end
-            24'h000088: begin hit = 1'b1; domain = 3'd4; kind = 2'd1; blocking = 1'b0; index = 8'd0; mask = 32'h00000001; end
-            24'h000090: begin hit = 1'b1; domain = 3'd4; kind = 2'd2; blocking = 1'b0; index = 8'd0; mask = 32'h000fffff; end
-            24'h000091: begin hit = 1'b1; domain = 3'd4; kind = 2'd2; blocking = 1'b0; index = 8'd1; mask = 32'h000007ff; end
-            24'h000092: begin hit = 1'b1; domain = 3'd4; kind = 2'd2; blocking = 1'b0; index = 8'd2; mask = 32'h0000ffff; end
-            24'h000093: begin hit = 1'b1; domain = 3'd4; kind = 2'd2; blocking = 1'b0; index = 8'd3; mask = 32'h0000ffff; end
-            24'h000094: begin hit = 1'b1; domain = 3'd4; kind = 2'd2; blocking = 1'b0; index = 8'd4; mask = 32'h0000ffff; end
-            24'h000095: begin hit = 1'b1; domain = 3'd4; kind = 2'd2; blocking = 1'b0; index = 8'd5; mask = 32'h0000ffff; end
-            24'h000096: begin hit = 1'b1; domain = 3'd4; kind = 2'd2; blocking = 1'b0; index = 8'd6; mask = 32'h0000ffff; end
-            24'h000097: begin hit = 1'b1; domain = 3'd4; kind = 2'd2; blocking = 1'b0; index = 8'd7; mask = 32'h0000ffff; end
-            24'h000098: begin hit = 1'b1; domain = 3'd4; kind = 2'd2; blocking = 1'b0; index = 8'd8; mask = 32'h0000ffff; end
-            24'h000099: begin hit = 1'b1; domain = 3'd4; kind = 2'd2; blocking = 1'b0; index = 8'd9; mask = 32'h0000ffff; end
-            24'h00009a: begin hit = 1'b1; domain = 3'd4; kind = 2'd2; blocking = 1'b0; index = 8'd10; mask = 32'h0000ffff; end
-            24'h00009b: begin hit = 1'b1; domain = 3'd4; kind = 2'd2; blocking = 1'b0; index = 8'd11; mask = 32'h0000ffff; end
-            24'h00009c: begin hit = 1'b1; domain = 3'd4; kind = 2'd2; blocking = 1'b0; index = 8'd12; mask = 32'hffffffff; end
-            24'h000100: begin hit = 1'b1; domain = 3'd2; kind = 2'd0; blocking = 1'b0; index = 8'd0; mask = 32'h0000003f; end
-            24'h000101: begin hit = 1'b1; domain = 3'd1; kind = 2'd0; blocking = 1'b0; index = 8'd0; mask = 32'h0000007f; end
-            24'h000102: begin hit = 1'b1; domain = 3'd1; kind = 2'd0; blocking = 1'b0; index = 8'd1; mask = 32'h0000007f; end
-            24'h000103: begin hit = 1'b1; domain = 3'd1; kind = 2'd0; blocking = 1'b0; index = 8'd2; mask = 32'h0000007f; end
-            24'h000104: begin hit = 1'b1; domain = 3'd1; kind = 2'd0; blocking = 1'b0; index = 8'd3; mask = 32'h0000007f; end
-            24'h000105: begin hit = 1'b1; domain = 3'd1; kind = 2'd0; blocking = 1'b0; index = 8'd4; mask = 32'h0000007f; end
-            24'h000106: begin hit = 1'b1; domain = 3'd1; kind = 2'd0; blocking = 1'b0; index = 8'd5; mask = 32'h0000007f; end
-            24'h000108: begin hit = 1'b1; domain = 3'd1; kind = 2'd2; blocking = 1'b0; index = 8'd0; mask = 32'h0000003f; end
-            24'h000109: begin hit = 1'b1; domain = 3'd1; kind = 2'd2; blocking = 1'b0; index = 8'd1; mask = 32'h0003ffff; end
-            24'h000110: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd0; mask = 32'h0000000f; end
-            24'h000111: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd1; mask = 32'h0000003f; end
-            24'h000112: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd2; mask = 32'h0000003f; end
-            24'h000113: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd3; mask = 32'h0000003f; end
-            24'h000114: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd4; mask = 32'h0000001f; end
-            24'h000115: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd5; mask = 32'h0000ffff; end
-            24'h000116: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd6; mask = 32'h0000ffff; end
-            24'h000140: begin hit = 1'b1; domain = 3'd1; kind = 2'd0; blocking = 1'b0; index = 8'd6; mask = 32'h0000ffff; end
-            24'h000141: begin hit = 1'b1; domain = 3'd1; kind = 2'd0; blocking = 1'b0; index = 8'd7; mask = 32'h0000ffff; end
-            24'h000142: begin hit = 1'b1; domain = 3'd1; kind = 2'd0; blocking = 1'b0; index = 8'd8; mask = 32'h0003ffff; end
-            24'h000143: begin hit = 1'b1; domain = 3'd1; kind = 2'd0; blocking = 1'b0; index = 8'd9; mask = 32'h0003ffff; end
-            24'h000200: begin hit = 1'b1; domain = 3'd1; kind = 2'd0; blocking = 1'b0; index = 8'd10; mask = 32'h0007ffff; end
-            24'h000201: begin hit = 1'b1; domain = 3'd1; kind = 2'd0; blocking = 1'b0; index = 8'd11; mask = 32'h0007ffff; end
-            24'h000202: begin hit = 1'b1; domain = 3'd1; kind = 2'd2; blocking = 1'b0; index = 8'd2; mask = 32'hffffffff; end
-            24'h000203: begin hit = 1'b1; domain = 3'd1; kind = 2'd2; blocking = 1'b0; index = 8'd3; mask = 32'hffffffff; end
-            24'h000204: begin hit = 1'b1; domain = 3'd1; kind = 2'd2; blocking = 1'b0; index = 8'd4; mask = 32'hffffffff; end
-            24'h000300: begin hit = 1'b1; domain = 3'd2; kind = 2'd0; blocking = 1'b0; index = 8'd1; mask = 32'h0000ffff; end
-            24'h000301: begin hit = 1'b1; domain = 3'd2; kind = 2'd0; blocking = 1'b0; index = 8'd2; mask = 32'h0000ffff; end
-            24'h000302: begin hit = 1'b1; domain = 3'd2; kind = 2'd0; blocking = 1'b0; index = 8'd3; mask = 32'h0003ffff; end
-            24'h000303: begin hit = 1'b1; domain = 3'd2; kind = 2'd0; blocking = 1'b0; index = 8'd4; mask = 32'h0003ffff; end
-            24'h000304: begin hit = 1'b1; domain = 3'd2; kind = 2'd0; blocking = 1'b0; index = 8'd5; mask = 32'h00000001; end
-            24'h000308: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd7; mask = 32'h00000007; end
-            24'h000400: begin hit = 1'b1; domain = 3'd3; kind = 2'd0; blocking = 1'b0; index = 8'd0; mask = 32'h0000007f; end
-            24'h000401: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd8; mask = 32'hffffffff; end
-            24'h000402: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd9; mask = 32'h0000ffff; end
-            24'h000403: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd10; mask = 32'hffffffff; end
-            24'h000404: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd11; mask = 32'h0000ffff; end
-            24'h000405: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd12; mask = 32'h000fffff; end
-            24'h000406: begin hit = 1'b1; domain = 3'd3; kind = 2'd2; blocking = 1'b0; index = 8'd0; mask = 32'hffffffff; end
-            24'h000407: begin hit = 1'b1; domain = 3'd3; kind = 2'd2; blocking = 1'b0; index = 8'd1; mask = 32'hffffffff; end
-            24'h000408: begin hit = 1'b1; domain = 3'd3; kind = 2'd2; blocking = 1'b0; index = 8'd2; mask = 32'hffffffff; end
-            24'h000409: begin hit = 1'b1; domain = 3'd3; kind = 2'd2; blocking = 1'b0; index = 8'd3; mask = 32'hffffffff; end
-            24'h00040a: begin hit = 1'b1; domain = 3'd3; kind = 2'd2; blocking = 1'b0; index = 8'd4; mask = 32'h0000ffff; end
-            24'h00040b: begin hit = 1'b1; domain = 3'd3; kind = 2'd2; blocking = 1'b0; index = 8'd5; mask = 32'h0000ffff; end
-            24'h000500: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd13; mask = 32'hffffffff; end
-            24'h000501: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd14; mask = 32'hffffffff; end
-            24'h000502: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd15; mask = 32'hffffffff; end
-            24'h000503: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd16; mask = 32'hffffffff; end
-            24'h000504: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd17; mask = 32'hffffffff; end
-            24'h000505: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd18; mask = 32'h00000fff; end
-            24'h000580: begin hit = 1'b1; domain = 3'd2; kind = 2'd1; blocking = 1'b0; index = 8'd0; mask = 32'h00000001; end
-            24'h000581: begin hit = 1'b1; domain = 3'd2; kind = 2'd0; blocking = 1'b0; index = 8'd6; mask = 32'h00000001; end
-            24'h000582: begin hit = 1'b1; domain = 3'd2; kind = 2'd0; blocking = 1'b0; index = 8'd7; mask = 32'h00000fff; end
-            24'h000583: begin hit = 1'b1; domain = 3'd2; kind = 2'd0; blocking = 1'b0; index = 8'd8; mask = 32'h00007fff; end
-            24'h000584: begin hit = 1'b1; domain = 3'd2; kind = 2'd0; blocking = 1'b0; index = 8'd9; mask = 32'h00000001; end
-            24'h000585: begin hit = 1'b1; domain = 3'd2; kind = 2'd0; blocking = 1'b0; index = 8'd10; mask = 32'h000000ff; end
-            24'h000588: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd19; mask = 32'h00ffffff; end
-            24'h000589: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd20; mask = 32'hffffffff; end
-            24'h00058a: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd21; mask = 32'h0000ffff; end
-            24'h00058b: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd22; mask = 32'hffffffff; end
-            24'h000600: begin hit = 1'b1; domain = 3'd0; kind = 2'd2; blocking = 1'b0; index = 8'd7; mask = 32'h00000001; end
-            24'h000601: begin hit = 1'b1; domain = 3'd0; kind = 2'd1; blocking = 1'b1; index = 8'd1; mask = 32'h00000001; end
-            24'h000602: begin hit = 1'b1; domain = 3'd0; kind = 2'd2; blocking = 1'b0; index = 8'd8; mask = 32'h00000007; end
-            24'h000603: begin hit = 1'b1; domain = 3'd0; kind = 2'd2; blocking = 1'b0; index = 8'd9; mask = 32'hffffffff; end
-            24'h000700: begin hit = 1'b1; domain = 3'd0; kind = 2'd0; blocking = 1'b0; index = 8'd3; mask = 32'h00ffffff; end
-            24'h000701: begin hit = 1'b1; domain = 3'd0; kind = 2'd0; blocking = 1'b0; index = 8'd4; mask = 32'h00000003; end
-            24'h000702: begin hit = 1'b1; domain = 3'd0; kind = 2'd0; blocking = 1'b0; index = 8'd5; mask = 32'h00000007; end
-            24'h000703: begin hit = 1'b1; domain = 3'd0; kind = 2'd0; blocking = 1'b0; index = 8'd6; mask = 32'h000000ff; end
-            24'h000704: begin hit = 1'b1; domain = 3'd0; kind = 2'd1; blocking = 1'b1; index = 8'd2; mask = 32'h00000001; end
-            24'h000708: begin hit = 1'b1; domain = 3'd0; kind = 2'd2; blocking = 1'b0; index = 8'd10; mask = 32'h00ffffff; end
-            24'h000709: begin hit = 1'b1; domain = 3'd0; kind = 2'd2; blocking = 1'b0; index = 8'd11; mask = 32'hffffffff; end
-            24'h000710: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd23; mask = 32'hffffffff; end
-            24'h000711: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd24; mask = 32'h0000ffff; end
-            24'h000712: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd25; mask = 32'hffffffff; end
-            24'h000713: begin hit = 1'b1; domain = 3'd2; kind = 2'd1; blocking = 1'b0; index = 8'd1; mask = 32'h00000001; end
-            24'h000714: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd26; mask = 32'hffffffff; end
-            24'h000715: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd27; mask = 32'h01ffffff; end
-            24'h000716: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd28; mask = 32'h0000000f; end
-            24'h000717: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd29; mask = 32'h0000ffff; end
-            24'h000718: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd30; mask = 32'h0000ffff; end
-            24'h001006: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd31; mask = 32'hffffffff; end
-            24'h001007: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd32; mask = 32'hffffffff; end
-            24'h001008: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd33; mask = 32'hffffffff; end
-            24'h001009: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd34; mask = 32'hffffffff; end
-            24'h00100a: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd35; mask = 32'hffffffff; end
-            24'h001016: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd36; mask = 32'hffffffff; end
-            24'h001017: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd37; mask = 32'hffffffff; end
-            24'h001018: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd38; mask = 32'hffffffff; end
-            24'h001019: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd39; mask = 32'hffffffff; end
-            24'h00101a: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd40; mask = 32'hffffffff; end
-            24'h001026: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd41; mask = 32'hffffffff; end
-            24'h001027: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd42; mask = 32'hffffffff; end
-            24'h001028: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd43; mask = 32'hffffffff; end
-            24'h001029: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd44; mask = 32'hffffffff; end
-            24'h00102a: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd45; mask = 32'hffffffff; end
-            24'h001036: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd46; mask = 32'hffffffff; end
-            24'h001037: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd47; mask = 32'hffffffff; end
-            24'h001038: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd48; mask = 32'hffffffff; end
-            24'h001039: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd49; mask = 32'hffffffff; end
-            24'h00103a: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd50; mask = 32'hffffffff; end
-            24'h001046: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd51; mask = 32'hffffffff; end
-            24'h001047: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd52; mask = 32'hffffffff; end
-            24'h001048: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd53; mask = 32'hffffffff; end
-            24'h001049: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd54; mask = 32'hffffffff; end
-            24'h00104a: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd55; mask = 32'hffffffff; end
-            24'h001056: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd56; mask = 32'hffffffff; end
-            24'h001057: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd57; mask = 32'hffffffff; end
-            24'h001058: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd58; mask = 32'hffffffff; end
-            24'h001059: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd59; mask = 32'hffffffff; end
-            24'h00105a: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd60; mask = 32'hffffffff; end
-            24'h001066: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd61; mask = 32'hffffffff; end
-            24'h001067: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd62; mask = 32'hffffffff; end
-            24'h001068: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd63; mask = 32'hffffffff; end
-            24'h001069: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd64; mask = 32'hffffffff; end
-            24'h00106a: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd65; mask = 32'hffffffff; end
-            24'h001076: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd66; mask = 32'hffffffff; end
-            24'h001077: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd67; mask = 32'hffffffff; end
-            24'h001078: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd68; mask = 32'hffffffff; end
-            24'h001079: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd69; mask = 32'hffffffff; end
-            24'h00107a: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd70; mask = 32'hffffffff; end
-            24'h002000: begin hit = 1'b1; domain = 3'd0; kind = 2'd0; blocking = 1'b0; index = 8'd7; mask = 32'h00000001; end
-            24'h002001: begin hit = 1'b1; domain = 3'd0; kind = 2'd2; blocking = 1'b0; index = 8'd12; mask = 32'hffffffff; end
-            24'h002002: begin hit = 1'b1; domain = 3'd0; kind = 2'd2; blocking = 1'b0; index = 8'd13; mask = 32'hffffffff; end
-            24'h002003: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd71; mask = 32'hffffffff; end
-            24'h002004: begin hit = 1'b1; domain = 3'd2; kind = 2'd2; blocking = 1'b0; index = 8'd72; mask = 32'h0000ffff; end
-            default: ;
+        page_hit = 1'b1;
+        page_row = 5'd0;
+        case (acc_addr[23:4])
+            20'h00000: page_row = 5'd8;
+            20'h00008: page_row = 5'd9;
+            20'h00009: page_row = 5'd10;
+            20'h00010: page_row = 5'd11;
+            20'h00011: page_row = 5'd12;
+            20'h00014: page_row = 5'd13;
+            20'h00020: page_row = 5'd14;
+            20'h00030: page_row = 5'd15;
+            20'h00040: page_row = 5'd16;
+            20'h00050: page_row = 5'd17;
+            20'h00058: page_row = 5'd18;
+            20'h00060: page_row = 5'd19;
+            20'h00070: page_row = 5'd20;
+            20'h00071: page_row = 5'd21;
+            20'h00100: page_row = 5'd22;
+            20'h00101: page_row = 5'd23;
+            20'h00102: page_row = 5'd24;
+            20'h00103: page_row = 5'd25;
+            20'h00104: page_row = 5'd26;
+            20'h00105: page_row = 5'd27;
+            20'h00106: page_row = 5'd28;
+            20'h00107: page_row = 5'd29;
+            20'h00200: page_row = 5'd30;
+            default: page_hit = 1'b0;
         endcase
     end
 
-    reg [4:0] captured;
-    reg       waiting;
-    reg       waiting_read;
-    reg       accept;
-    wire      mirrored = domain != 3'd0;
-    wire      capture = acc_first || !captured[domain];
+    // acc_addr holds for the whole access, so its page is taken a cycle later
+    reg        found;
+    reg [4:0]  found_row;
+    always @(posedge reg_clk) begin
+        found <= page_hit;
+        found_row <= page_row;
+    end
 
-    // soft reset clears every configuration register
-    wire soft_reset;
+    reg  [31:0] word;
+    wire        entry_hit    = word[0];
+    wire [4:0]  entry_domain = word[5:1];
+    wire        entry_rw     = word[6];
+    wire        entry_ro     = word[7];
+    wire        entry_cmdb   = word[9];
+    wire [6:0]  entry_index  = word[16:10];
+    wire [4:0]  entry_top    = word[21:17];
 
-    assign soft_reset = cmd_soft_reset;
+    reg [31:0] mask;
+    integer b;
+    always @(*)
+        for (b = 0; b < 32; b = b + 1)
+            mask[b] = b[4:0] <= entry_top;
 
-    localparam [255:0] REG_RESET = 256'h0000000100000004000000070000000000000000c0a8010a52464d0100000244;
-    reg [255:0] reg_values;
-    initial reg_values = REG_RESET;
-    localparam [383:0] ADC_RESET = 384'h0007ffff0007ffff00008000000000000000000000000000000000000000000000000000000000000000000000000000;
-    reg [383:0] adc_values;
-    initial adc_values = ADC_RESET;
-    localparam [351:0] SYS_RESET = 352'h0000000000000000000040000000000000000000000000000000400000000000000000000000000000000000;
-    reg [351:0] sys_values;
-    initial sys_values = SYS_RESET;
-    localparam [31:0] SRAM_RESET = 32'h0000000f;
-    reg [31:0] sram_values;
-    initial sram_values = SRAM_RESET;
-    localparam [255:0] MON_RESET = 256'h000000000000000001001400000000000100140100000001000000080000001f;
-    reg [255:0] mon_values;
-    initial mon_values = MON_RESET;
-
-    // adc_clk copies
-    wire [383:0] adc_cfg;
-    wire [0:0] adc_cmd;
-    wire [159:0] adc_sts;
-    wire adc_accept, adc_done, adc_error, adc_in_reset, adc_loaded;
-    wire [31:0] adc_rdata;
-    reg adc_start;
-
-    reg_mirror #(
-        .RW_COUNT(12), .RW_USED(12), .RO_COUNT(5), .CMD_COUNT(1),
-        .RW_RESET(ADC_RESET)
-    ) adc_mirror (
-        .reg_clk(reg_clk), .reg_rst(reg_rst), .rw_values(adc_values),
-        .op_valid(adc_start), .op_kind(kind), .op_index(index), .op_data(acc_wdata & mask),
-        .op_capture(capture), .op_accept(adc_accept), .op_done(adc_done), .op_error(adc_error),
-        .op_rdata(adc_rdata), .domain_in_reset(adc_in_reset), .domain_loaded(adc_loaded),
-        .dom_clk(adc_clk), .dom_rst(adc_rst), .cfg(adc_cfg), .cfg_loaded(adc_cfg_loaded),
-        .cmd(adc_cmd), .sts(adc_sts)
-    );
-
-    assign cfg_cap_delay0 = adc_cfg[6:0];
-    assign cfg_cap_delay1 = adc_cfg[38:32];
-    assign cfg_cap_delay2 = adc_cfg[70:64];
-    assign cfg_cap_delay3 = adc_cfg[102:96];
-    assign cfg_cap_delay4 = adc_cfg[134:128];
-    assign cfg_cap_delay5 = adc_cfg[166:160];
-    assign cfg_rx_offset_i = adc_cfg[207:192];
-    assign cfg_rx_offset_q = adc_cfg[239:224];
-    assign cfg_rx_c_qi = adc_cfg[273:256];
-    assign cfg_rx_c_qq = adc_cfg[305:288];
-    assign cfg_det_thr_on = adc_cfg[338:320];
-    assign cfg_det_thr_off = adc_cfg[370:352];
-    assign adc_sts[31:0] = {26'd0, sts_cap_align};
-    assign adc_sts[63:32] = {14'd0, sts_cap_lanes};
-    assign adc_sts[95:64] = sts_det_pulses;
-    assign adc_sts[127:96] = sts_det_long;
-    assign adc_sts[159:128] = sts_det_lost;
-    wire unused_adc_cmd = &{1'b0, adc_cmd};
-
-    // sys_clk copies
-    wire [351:0] sys_cfg;
-    wire [1:0] sys_cmd;
-    wire [2335:0] sys_sts;
-    wire sys_accept, sys_done, sys_error, sys_in_reset, sys_loaded;
-    wire [31:0] sys_rdata;
-    reg sys_start;
-
-    reg_mirror #(
-        .RW_COUNT(11), .RW_USED(11), .RO_COUNT(73), .CMD_COUNT(2),
-        .RW_RESET(SYS_RESET)
-    ) sys_mirror (
-        .reg_clk(reg_clk), .reg_rst(reg_rst), .rw_values(sys_values),
-        .op_valid(sys_start), .op_kind(kind), .op_index(index), .op_data(acc_wdata & mask),
-        .op_capture(capture), .op_accept(sys_accept), .op_done(sys_done), .op_error(sys_error),
-        .op_rdata(sys_rdata), .domain_in_reset(sys_in_reset), .domain_loaded(sys_loaded),
-        .dom_clk(sys_clk), .dom_rst(sys_rst), .cfg(sys_cfg), .cfg_loaded(sys_cfg_loaded),
-        .cmd(sys_cmd), .sts(sys_sts)
-    );
-
-    assign cfg_cap_trim = sys_cfg[5:0];
-    assign cfg_tx_offset_i = sys_cfg[47:32];
-    assign cfg_tx_offset_q = sys_cfg[79:64];
-    assign cfg_tx_c_qi = sys_cfg[113:96];
-    assign cfg_tx_c_qq = sys_cfg[145:128];
-    assign cfg_tx_pattern = sys_cfg[160:160];
-    assign cfg_snap_source = sys_cfg[192:192];
-    assign cfg_snap_pre = sys_cfg[235:224];
-    assign cfg_snap_length = sys_cfg[270:256];
-    assign cfg_snap_hop_match = sys_cfg[288:288];
-    assign cfg_snap_hop = sys_cfg[327:320];
-    assign cmd_snap_arm = sys_cmd[0];
-    assign cmd_trig_pop = sys_cmd[1];
-    assign sys_sts[31:0] = {28'd0, sts_cap_state};
-    assign sys_sts[63:32] = {26'd0, sts_cap_phase};
-    assign sys_sts[95:64] = {26'd0, sts_cap_phase_used};
-    assign sys_sts[127:96] = {26'd0, sts_cap_margin};
-    assign sys_sts[159:128] = {27'd0, sts_cap_distance};
-    assign sys_sts[191:160] = {16'd0, sts_cap_slips};
-    assign sys_sts[223:192] = {16'd0, sts_cap_releases};
-    assign sys_sts[255:224] = {29'd0, sts_tx_status};
-    assign sys_sts[287:256] = sts_words_read;
-    assign sys_sts[319:288] = {16'd0, sts_tag_errors};
-    assign sys_sts[351:320] = sts_gap_words;
-    assign sys_sts[383:352] = {16'd0, sts_jumps};
-    assign sys_sts[415:384] = {12'd0, sts_lag};
-    assign sys_sts[447:416] = sts_pulses;
-    assign sys_sts[479:448] = sts_drop_full;
-    assign sys_sts[511:480] = sts_drop_gap;
-    assign sys_sts[543:512] = sts_drop_late;
-    assign sys_sts[575:544] = sts_lost;
-    assign sys_sts[607:576] = {20'd0, sts_head};
-    assign sys_sts[639:608] = {8'd0, sts_snap_state};
-    assign sys_sts[671:640] = sts_snap_le_lo;
-    assign sys_sts[703:672] = {16'd0, sts_snap_le_hi};
-    assign sys_sts[735:704] = sts_snap_count;
-    assign sys_sts[767:736] = sts_trig_last_lo;
-    assign sys_sts[799:768] = {16'd0, sts_trig_last_hi};
-    assign sys_sts[831:800] = sts_trig_count;
-    assign sys_sts[863:832] = sts_trig_read_lo;
-    assign sys_sts[895:864] = {7'd0, sts_trig_read_hi};
-    assign sys_sts[927:896] = {28'd0, sts_trig_held};
-    assign sys_sts[959:928] = {16'd0, sts_trig_overwritten};
-    assign sys_sts[991:960] = {16'd0, sts_trig_missed};
-    assign sys_sts[1023:992] = sts_t0_echoes;
-    assign sys_sts[1055:1024] = sts_t0_late;
-    assign sys_sts[1087:1056] = sts_t0_dropped;
-    assign sys_sts[1119:1088] = sts_t0_jumps;
-    assign sys_sts[1151:1120] = sts_t0_omitted;
-    assign sys_sts[1183:1152] = sts_t1_echoes;
-    assign sys_sts[1215:1184] = sts_t1_late;
-    assign sys_sts[1247:1216] = sts_t1_dropped;
-    assign sys_sts[1279:1248] = sts_t1_jumps;
-    assign sys_sts[1311:1280] = sts_t1_omitted;
-    assign sys_sts[1343:1312] = sts_t2_echoes;
-    assign sys_sts[1375:1344] = sts_t2_late;
-    assign sys_sts[1407:1376] = sts_t2_dropped;
-    assign sys_sts[1439:1408] = sts_t2_jumps;
-    assign sys_sts[1471:1440] = sts_t2_omitted;
-    assign sys_sts[1503:1472] = sts_t3_echoes;
-    assign sys_sts[1535:1504] = sts_t3_late;
-    assign sys_sts[1567:1536] = sts_t3_dropped;
-    assign sys_sts[1599:1568] = sts_t3_jumps;
-    assign sys_sts[1631:1600] = sts_t3_omitted;
-    assign sys_sts[1663:1632] = sts_t4_echoes;
-    assign sys_sts[1695:1664] = sts_t4_late;
-    assign sys_sts[1727:1696] = sts_t4_dropped;
-    assign sys_sts[1759:1728] = sts_t4_jumps;
-    assign sys_sts[1791:1760] = sts_t4_omitted;
-    assign sys_sts[1823:1792] = sts_t5_echoes;
-    assign sys_sts[1855:1824] = sts_t5_late;
-    assign sys_sts[1887:1856] = sts_t5_dropped;
-    assign sys_sts[1919:1888] = sts_t5_jumps;
-    assign sys_sts[1951:1920] = sts_t5_omitted;
-    assign sys_sts[1983:1952] = sts_t6_echoes;
-    assign sys_sts[2015:1984] = sts_t6_late;
-    assign sys_sts[2047:2016] = sts_t6_dropped;
-    assign sys_sts[2079:2048] = sts_t6_jumps;
-    assign sys_sts[2111:2080] = sts_t6_omitted;
-    assign sys_sts[2143:2112] = sts_t7_echoes;
-    assign sys_sts[2175:2144] = sts_t7_late;
-    assign sys_sts[2207:2176] = sts_t7_dropped;
-    assign sys_sts[2239:2208] = sts_t7_jumps;
-    assign sys_sts[2271:2240] = sts_t7_omitted;
-    assign sys_sts[2303:2272] = sts_desc_dropped;
-    assign sys_sts[2335:2304] = {16'd0, sts_desc_number};
-
-    // sram_clk copies
-    wire [31:0] sram_cfg;
-    wire [0:0] sram_cmd;
-    wire [191:0] sram_sts;
-    wire sram_accept, sram_done, sram_error, sram_in_reset, sram_loaded;
-    wire [31:0] sram_rdata;
-    reg sram_start;
-
-    reg_mirror #(
-        .RW_COUNT(1), .RW_USED(1), .RO_COUNT(6), .CMD_COUNT(1),
-        .RW_RESET(SRAM_RESET)
-    ) sram_mirror (
-        .reg_clk(reg_clk), .reg_rst(reg_rst), .rw_values(sram_values),
-        .op_valid(sram_start), .op_kind(kind), .op_index(index), .op_data(acc_wdata & mask),
-        .op_capture(capture), .op_accept(sram_accept), .op_done(sram_done), .op_error(sram_error),
-        .op_rdata(sram_rdata), .domain_in_reset(sram_in_reset), .domain_loaded(sram_loaded),
-        .dom_clk(sram_clk), .dom_rst(sram_rst), .cfg(sram_cfg), .cfg_loaded(sram_cfg_loaded),
-        .cmd(sram_cmd), .sts(sram_sts)
-    );
-
-    assign cfg_sram_rd_delay = sram_cfg[6:0];
-    assign sram_sts[31:0] = sts_sram_writes;
-    assign sram_sts[63:32] = sts_sram_reads;
-    assign sram_sts[95:64] = sts_sram_bypass;
-    assign sram_sts[127:96] = sts_sram_turns;
-    assign sram_sts[159:128] = {16'd0, sts_sram_seq_breaks};
-    assign sram_sts[191:160] = {16'd0, sts_sram_overflows};
-    wire unused_sram_cmd = &{1'b0, sram_cmd};
-
-    // mon_clk copies
-    wire [255:0] mon_cfg;
-    wire [0:0] mon_cmd;
-    wire [415:0] mon_sts;
-    wire mon_accept, mon_done, mon_error, mon_in_reset, mon_loaded;
-    wire [31:0] mon_rdata;
-    reg mon_start;
-
-    reg_mirror #(
-        .RW_COUNT(8), .RW_USED(8), .RO_COUNT(13), .CMD_COUNT(1),
-        .RW_RESET(MON_RESET)
-    ) mon_mirror (
-        .reg_clk(reg_clk), .reg_rst(reg_rst), .rw_values(mon_values),
-        .op_valid(mon_start), .op_kind(kind), .op_index(index), .op_data(acc_wdata & mask),
-        .op_capture(capture), .op_accept(mon_accept), .op_done(mon_done), .op_error(mon_error),
-        .op_rdata(mon_rdata), .domain_in_reset(mon_in_reset), .domain_loaded(mon_loaded),
-        .dom_clk(mon_clk), .dom_rst(mon_rst), .cfg(mon_cfg), .cfg_loaded(mon_cfg_loaded),
-        .cmd(mon_cmd), .sts(mon_sts)
-    );
-
-    assign cfg_sup_enable = mon_cfg[4:0];
-    assign cfg_sup_settle = mon_cfg[43:32];
-    assign cfg_sup_adc_wait = mon_cfg[71:64];
-    assign cfg_sup_adc_test0 = mon_cfg[120:96];
-    assign cfg_sup_adc_test1 = mon_cfg[152:128];
-    assign cfg_sup_adc_normal0 = mon_cfg[184:160];
-    assign cfg_sup_adc_normal1 = mon_cfg[216:192];
-    assign cfg_sup_force_mute = mon_cfg[224:224];
-    assign cmd_sup_restart = mon_cmd[0];
-    assign mon_sts[31:0] = {12'd0, sts_sup_state};
-    assign mon_sts[63:32] = {21'd0, sts_sup_cause};
-    assign mon_sts[95:64] = {16'd0, sts_sup_ref_losses};
-    assign mon_sts[127:96] = {16'd0, sts_sup_lock_losses};
-    assign mon_sts[159:128] = {16'd0, sts_sup_adc_losses};
-    assign mon_sts[191:160] = {16'd0, sts_sup_ref_ok_losses};
-    assign mon_sts[223:192] = {16'd0, sts_sup_chip_lock_losses};
-    assign mon_sts[255:224] = {16'd0, sts_sup_slips};
-    assign mon_sts[287:256] = {16'd0, sts_sup_breaks};
-    assign mon_sts[319:288] = {16'd0, sts_sup_align_fails};
-    assign mon_sts[351:320] = {16'd0, sts_sup_timeouts};
-    assign mon_sts[383:352] = {16'd0, sts_sup_restores};
-    assign mon_sts[415:384] = sts_sup_outage;
-
-    assign domain_state = {mon_loaded, sram_loaded, sys_loaded, adc_loaded, mon_in_reset, sram_in_reset, sys_in_reset, adc_in_reset};
+    reg copying;
+    always @(*)
+        st_data = copying ? word : acc_wdata & mask;
 
     // reg_clk registers and commands
-    localparam integer REG_COMMANDS = 3;
-    reg [REG_COMMANDS-1:0] reg_cmd;
-    integer i;
-    assign cfg_mac_hi = reg_values[15:0];
-    assign cfg_mac_lo = reg_values[63:32];
-    assign cfg_ip_addr = reg_values[95:64];
-    assign cfg_fe_spi_data = reg_values[119:96];
-    assign cfg_fe_spi_device = reg_values[129:128];
-    assign cfg_fe_spi_frame24 = reg_values[162:160];
-    assign cfg_fe_spi_half = reg_values[199:192];
-    assign cfg_desc_enable = reg_values[224:224];
+    reg [31:0] mac_lo_value;
+    initial mac_lo_value = 32'h52464d01;
+    assign cfg_mac_lo = mac_lo_value;
+    always @(posedge reg_clk)
+        if (st_write && st_address == 9'd41)
+            mac_lo_value <= st_data[31:0];
+
+    reg [31:0] ip_addr_value;
+    initial ip_addr_value = 32'hc0a8010a;
+    assign cfg_ip_addr = ip_addr_value;
+    always @(posedge reg_clk)
+        if (st_write && st_address == 9'd42)
+            ip_addr_value <= st_data[31:0];
+
+    reg [23:0] fe_spi_data_value;
+    initial fe_spi_data_value = 24'h0;
+    assign cfg_fe_spi_data = fe_spi_data_value;
+    always @(posedge reg_clk)
+        if (st_write && st_address == 9'd43)
+            fe_spi_data_value <= st_data[23:0];
+
+    reg [15:0] mac_hi_value;
+    initial mac_hi_value = 16'h244;
+    assign cfg_mac_hi = mac_hi_value;
+    always @(posedge reg_clk)
+        if (st_write && st_address == 9'd44)
+            mac_hi_value <= st_data[15:0];
+
+    reg [7:0] fe_spi_half_value;
+    initial fe_spi_half_value = 8'h4;
+    assign cfg_fe_spi_half = fe_spi_half_value;
+    always @(posedge reg_clk)
+        if (st_write && st_address == 9'd45)
+            fe_spi_half_value <= st_data[7:0];
+
+    reg [2:0] fe_spi_frame24_value;
+    initial fe_spi_frame24_value = 3'h7;
+    assign cfg_fe_spi_frame24 = fe_spi_frame24_value;
+    always @(posedge reg_clk)
+        if (st_write && st_address == 9'd46)
+            fe_spi_frame24_value <= st_data[2:0];
+
+    reg [1:0] fe_spi_device_value;
+    initial fe_spi_device_value = 2'h0;
+    assign cfg_fe_spi_device = fe_spi_device_value;
+    always @(posedge reg_clk)
+        if (st_write && st_address == 9'd47)
+            fe_spi_device_value <= st_data[1:0];
+
+    reg desc_enable_value;
+    initial desc_enable_value = 1'h1;
+    assign cfg_desc_enable = desc_enable_value;
+    always @(posedge reg_clk)
+        if (st_write && st_address == 9'd48)
+            desc_enable_value <= st_data[0:0];
+
+    reg [2:0] reg_cmd;
     assign cmd_soft_reset = reg_cmd[0];
     assign cmd_ht_swap = reg_cmd[1];
     assign cmd_fe_spi_go = reg_cmd[2];
 
-    reg [31:0] reg_read;
-    always @(*) begin
-        reg_read = 32'd0;
-        case (acc_addr)
-            24'h000000: reg_read[31:0] = sts_id;
-            24'h000005: reg_read[7:0] = sts_domain_status;
-            24'h000006: reg_read[15:0] = sts_session;
-            24'h000008: reg_read[31:0] = sts_rx_frames;
-            24'h000009: reg_read[31:0] = sts_rx_dropped;
-            24'h00000a: reg_read[31:0] = sts_tx_frames;
-            24'h00000b: reg_read[31:0] = sts_requests;
-            24'h000600: reg_read[0:0] = sts_ht_live;
-            24'h000602: reg_read[2:0] = sts_ht_status;
-            24'h000603: reg_read[31:0] = sts_ht_swaps;
-            24'h000708: reg_read[23:0] = sts_fe_spi_read;
-            24'h000709: reg_read[31:0] = sts_fe_spi_status;
-            24'h002001: reg_read[31:0] = sts_desc_sent;
-            24'h002002: reg_read[31:0] = sts_desc_skipped;
-            24'h000002: reg_read[15:0] = reg_values[15:0];
-            24'h000003: reg_read[31:0] = reg_values[63:32];
-            24'h000004: reg_read[31:0] = reg_values[95:64];
-            24'h000700: reg_read[23:0] = reg_values[119:96];
-            24'h000701: reg_read[1:0] = reg_values[129:128];
-            24'h000702: reg_read[2:0] = reg_values[162:160];
-            24'h000703: reg_read[7:0] = reg_values[199:192];
-            24'h002000: reg_read[0:0] = reg_values[224:224];
-            24'h000101: reg_read[6:0] = adc_values[6:0];
-            24'h000102: reg_read[6:0] = adc_values[38:32];
-            24'h000103: reg_read[6:0] = adc_values[70:64];
-            24'h000104: reg_read[6:0] = adc_values[102:96];
-            24'h000105: reg_read[6:0] = adc_values[134:128];
-            24'h000106: reg_read[6:0] = adc_values[166:160];
-            24'h000140: reg_read[15:0] = adc_values[207:192];
-            24'h000141: reg_read[15:0] = adc_values[239:224];
-            24'h000142: reg_read[17:0] = adc_values[273:256];
-            24'h000143: reg_read[17:0] = adc_values[305:288];
-            24'h000200: reg_read[18:0] = adc_values[338:320];
-            24'h000201: reg_read[18:0] = adc_values[370:352];
-            24'h000100: reg_read[5:0] = sys_values[5:0];
-            24'h000300: reg_read[15:0] = sys_values[47:32];
-            24'h000301: reg_read[15:0] = sys_values[79:64];
-            24'h000302: reg_read[17:0] = sys_values[113:96];
-            24'h000303: reg_read[17:0] = sys_values[145:128];
-            24'h000304: reg_read[0:0] = sys_values[160:160];
-            24'h000581: reg_read[0:0] = sys_values[192:192];
-            24'h000582: reg_read[11:0] = sys_values[235:224];
-            24'h000583: reg_read[14:0] = sys_values[270:256];
-            24'h000584: reg_read[0:0] = sys_values[288:288];
-            24'h000585: reg_read[7:0] = sys_values[327:320];
-            24'h000400: reg_read[6:0] = sram_values[6:0];
-            24'h000080: reg_read[4:0] = mon_values[4:0];
-            24'h000081: reg_read[11:0] = mon_values[43:32];
-            24'h000082: reg_read[7:0] = mon_values[71:64];
-            24'h000083: reg_read[24:0] = mon_values[120:96];
-            24'h000084: reg_read[24:0] = mon_values[152:128];
-            24'h000085: reg_read[24:0] = mon_values[184:160];
-            24'h000086: reg_read[24:0] = mon_values[216:192];
-            24'h000087: reg_read[0:0] = mon_values[224:224];
-            default: ;
-        endcase
-    end
-
     reg refused;
     always @(*) begin
         refused = 1'b0;
-        case (acc_addr)
-            24'h000601: refused = busy_ht_swap;
-            24'h000704: refused = busy_fe_spi_go;
+        case (entry_index)
+            7'd1: refused = busy_ht_swap;
+            7'd2: refused = busy_fe_spi_go;
             default: ;
         endcase
     end
 
-    // access
-    always @(*) begin
-        case (domain)
-            3'd1: accept = adc_accept;
-            3'd2: accept = sys_accept;
-            3'd3: accept = sram_accept;
-            3'd4: accept = mon_accept;
-            default: accept = 1'b1;
-        endcase
+    // timeouts count ticks of 256 cycles
+    reg [7:0] prescale;
+    reg       tick;
+    initial begin
+        prescale = 8'd0;
+        tick = 1'b0;
+    end
+    always @(posedge reg_clk) begin
+        prescale <= prescale + 8'd1;
+        tick <= &prescale;
     end
 
-    // a mirrored write or command, or a status read, goes through the domain's copy
-    wire to_domain = acc_valid && hit && mirrored &&
-                     ((kind == 2'd0 && acc_write) || (kind == 2'd1 && acc_write && acc_wdata[0]) ||
-                      (kind == 2'd2 && !acc_write));
+    reg [1:0] op_kind;
+    reg [6:0] op_index;
+    reg       restart;
+    reg [3:0] op_domain;
+    reg [3:0] op_start;
 
-    always @(*) adc_start = to_domain && domain == 3'd1;
-    always @(*) sys_start = to_domain && domain == 3'd2;
-    always @(*) sram_start = to_domain && domain == 3'd3;
-    always @(*) mon_start = to_domain && domain == 3'd4;
+    // adc_clk copies
+    localparam [383:0] ADC_RESET = 384'h000000000000000000000000000000000000000000000000000000000000000000008000000000000007ffff0007ffff;
+    // copies sit in 32-bit slots and each register uses only its own bits
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [383:0] adc_cfg;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [0:0] adc_cmd;
+    wire [2:0] adc_pair;
+    wire        adc_odd;
+    wire [31:0] adc_sample;
+    wire        adc_accept, adc_done, adc_error, adc_fetch, adc_in_reset, adc_loaded;
+    wire [5:0]  adc_slot;
+    wire [31:0] adc_rdata;
 
+    reg_mirror #(
+        .RW_COUNT(12), .RW_USED(12), .DATA_BITS(19), .SLOT_BASE(0),
+        .RW_RESET(ADC_RESET), .RO_PAIRS(3), .CMD_COUNT(1),
+        .TIMEOUT_TICKS(16)
+    ) adc_mirror (
+        .reg_clk(reg_clk), .reg_rst(reg_rst), .tick(tick),
+        .op_valid(op_start[0]), .op_kind(op_kind), .op_index(op_index), .op_accept(adc_accept),
+        .op_done(adc_done), .op_error(adc_error), .op_rdata(adc_rdata), .restart(restart),
+        .fetch(adc_fetch), .fetch_slot(adc_slot), .fetch_grant(grant[0]), .fetch_data(loaded[18:0]),
+        .domain_in_reset(adc_in_reset), .domain_loaded(adc_loaded),
+        .dom_clk(adc_clk), .dom_rst(adc_rst), .cfg(adc_cfg), .cfg_loaded(adc_cfg_loaded), .cmd(adc_cmd),
+        .status_pair(adc_pair), .status_odd(adc_odd), .status_sample(adc_sample)
+    );
+
+    assign cfg_det_thr_on = adc_cfg[18:0];
+    assign cfg_det_thr_off = adc_cfg[50:32];
+    assign cfg_rx_c_qi = adc_cfg[81:64];
+    assign cfg_rx_c_qq = adc_cfg[113:96];
+    assign cfg_rx_offset_i = adc_cfg[143:128];
+    assign cfg_rx_offset_q = adc_cfg[175:160];
+    assign cfg_cap_delay0 = adc_cfg[198:192];
+    assign cfg_cap_delay1 = adc_cfg[230:224];
+    assign cfg_cap_delay2 = adc_cfg[262:256];
+    assign cfg_cap_delay3 = adc_cfg[294:288];
+    assign cfg_cap_delay4 = adc_cfg[326:320];
+    assign cfg_cap_delay5 = adc_cfg[358:352];
+
+    // In synthesis each bit of a selection is a chain of CCU2C halves, each of which picks
+    // the bit of one pair. The carry ORs the halves, which is exact because one pair at most
+    // is selected, and the last half adds its own bit by XOR for the same reason. Simulation
+    // of the RTL uses the AND-OR below, and tb/regbus runs the netlist as well.
+`ifdef SYNTHESIS
+    wire adc_sample_0_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_0_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[0]), .B0(sts_det_long[0]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[0]), .B1(sts_cap_lanes[0]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(), .COUT(adc_sample_0_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_0_1 (
+        .CIN(adc_sample_0_0_carry), .A0(sts_cap_align[0]), .B0(1'b0), .C0(adc_odd), .D0(adc_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(adc_sample[0]), .S1(), .COUT());
+    wire adc_sample_1_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_1_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[1]), .B0(sts_det_long[1]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[1]), .B1(sts_cap_lanes[1]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(), .COUT(adc_sample_1_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_1_1 (
+        .CIN(adc_sample_1_0_carry), .A0(sts_cap_align[1]), .B0(1'b0), .C0(adc_odd), .D0(adc_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(adc_sample[1]), .S1(), .COUT());
+    wire adc_sample_2_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_2_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[2]), .B0(sts_det_long[2]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[2]), .B1(sts_cap_lanes[2]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(), .COUT(adc_sample_2_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_2_1 (
+        .CIN(adc_sample_2_0_carry), .A0(sts_cap_align[2]), .B0(1'b0), .C0(adc_odd), .D0(adc_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(adc_sample[2]), .S1(), .COUT());
+    wire adc_sample_3_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_3_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[3]), .B0(sts_det_long[3]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[3]), .B1(sts_cap_lanes[3]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(), .COUT(adc_sample_3_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_3_1 (
+        .CIN(adc_sample_3_0_carry), .A0(sts_cap_align[3]), .B0(1'b0), .C0(adc_odd), .D0(adc_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(adc_sample[3]), .S1(), .COUT());
+    wire adc_sample_4_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_4_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[4]), .B0(sts_det_long[4]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[4]), .B1(sts_cap_lanes[4]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(), .COUT(adc_sample_4_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_4_1 (
+        .CIN(adc_sample_4_0_carry), .A0(sts_cap_align[4]), .B0(1'b0), .C0(adc_odd), .D0(adc_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(adc_sample[4]), .S1(), .COUT());
+    wire adc_sample_5_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_5_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[5]), .B0(sts_det_long[5]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[5]), .B1(sts_cap_lanes[5]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(), .COUT(adc_sample_5_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_5_1 (
+        .CIN(adc_sample_5_0_carry), .A0(sts_cap_align[5]), .B0(1'b0), .C0(adc_odd), .D0(adc_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(adc_sample[5]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_6_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[6]), .B0(sts_det_long[6]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[6]), .B1(sts_cap_lanes[6]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[6]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_7_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[7]), .B0(sts_det_long[7]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[7]), .B1(sts_cap_lanes[7]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[7]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_8_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[8]), .B0(sts_det_long[8]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[8]), .B1(sts_cap_lanes[8]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[8]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_9_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[9]), .B0(sts_det_long[9]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[9]), .B1(sts_cap_lanes[9]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[9]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_10_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[10]), .B0(sts_det_long[10]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[10]), .B1(sts_cap_lanes[10]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[10]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_11_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[11]), .B0(sts_det_long[11]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[11]), .B1(sts_cap_lanes[11]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[11]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_12_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[12]), .B0(sts_det_long[12]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[12]), .B1(sts_cap_lanes[12]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[12]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_13_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[13]), .B0(sts_det_long[13]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[13]), .B1(sts_cap_lanes[13]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[13]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_14_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[14]), .B0(sts_det_long[14]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[14]), .B1(sts_cap_lanes[14]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[14]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_15_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[15]), .B0(sts_det_long[15]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[15]), .B1(sts_cap_lanes[15]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[15]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_16_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[16]), .B0(sts_det_long[16]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[16]), .B1(sts_cap_lanes[16]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[16]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_17_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[17]), .B0(sts_det_long[17]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[17]), .B1(sts_cap_lanes[17]), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[17]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_18_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[18]), .B0(sts_det_long[18]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[18]), .B1(1'b0), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[18]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_19_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[19]), .B0(sts_det_long[19]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[19]), .B1(1'b0), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[19]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_20_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[20]), .B0(sts_det_long[20]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[20]), .B1(1'b0), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[20]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_21_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[21]), .B0(sts_det_long[21]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[21]), .B1(1'b0), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[21]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_22_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[22]), .B0(sts_det_long[22]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[22]), .B1(1'b0), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[22]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_23_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[23]), .B0(sts_det_long[23]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[23]), .B1(1'b0), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[23]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_24_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[24]), .B0(sts_det_long[24]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[24]), .B1(1'b0), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[24]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_25_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[25]), .B0(sts_det_long[25]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[25]), .B1(1'b0), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[25]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_26_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[26]), .B0(sts_det_long[26]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[26]), .B1(1'b0), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[26]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_27_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[27]), .B0(sts_det_long[27]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[27]), .B1(1'b0), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[27]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_28_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[28]), .B0(sts_det_long[28]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[28]), .B1(1'b0), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[28]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_29_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[29]), .B0(sts_det_long[29]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[29]), .B1(1'b0), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[29]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_30_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[30]), .B0(sts_det_long[30]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[30]), .B1(1'b0), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[30]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) adc_sample_31_0 (
+        .CIN(1'b0), .A0(sts_det_pulses[31]), .B0(sts_det_long[31]), .C0(adc_odd), .D0(adc_pair[0]),
+        .A1(sts_det_lost[31]), .B1(1'b0), .C1(adc_odd), .D1(adc_pair[1]),
+        .S0(), .S1(adc_sample[31]), .COUT());
+`else
+    reg [31:0] adc_sample_or;
+
+    always @(*) begin
+        adc_sample_or = 32'd0;
+        adc_sample_or[31:0] = adc_sample_or[31:0] | (sts_det_pulses & {32{adc_pair[0] & !adc_odd}});
+        adc_sample_or[31:0] = adc_sample_or[31:0] | (sts_det_long & {32{adc_pair[0] & adc_odd}});
+        adc_sample_or[31:0] = adc_sample_or[31:0] | (sts_det_lost & {32{adc_pair[1] & !adc_odd}});
+        adc_sample_or[17:0] = adc_sample_or[17:0] | (sts_cap_lanes & {18{adc_pair[1] & adc_odd}});
+        adc_sample_or[5:0] = adc_sample_or[5:0] | (sts_cap_align & {6{adc_pair[2] & !adc_odd}});
+    end
+
+    assign adc_sample = adc_sample_or;
+`endif
+
+    wire unused_adc_cmd = &{1'b0, adc_cmd};
+    // sys_clk copies
+    localparam [351:0] SYS_RESET = 352'h0000000000000000000000000000000000000000000000000000400000000000000000000000400000000000;
+    // copies sit in 32-bit slots and each register uses only its own bits
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [351:0] sys_cfg;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [1:0] sys_cmd;
+    wire [36:0] sys_pair;
+    wire        sys_odd;
+    wire [31:0] sys_sample;
+    wire        sys_accept, sys_done, sys_error, sys_fetch, sys_in_reset, sys_loaded;
+    wire [5:0]  sys_slot;
+    wire [31:0] sys_rdata;
+
+    reg_mirror #(
+        .RW_COUNT(11), .RW_USED(11), .DATA_BITS(18), .SLOT_BASE(16),
+        .RW_RESET(SYS_RESET), .RO_PAIRS(37), .CMD_COUNT(2),
+        .TIMEOUT_TICKS(16)
+    ) sys_mirror (
+        .reg_clk(reg_clk), .reg_rst(reg_rst), .tick(tick),
+        .op_valid(op_start[1]), .op_kind(op_kind), .op_index(op_index), .op_accept(sys_accept),
+        .op_done(sys_done), .op_error(sys_error), .op_rdata(sys_rdata), .restart(restart),
+        .fetch(sys_fetch), .fetch_slot(sys_slot), .fetch_grant(grant[1]), .fetch_data(loaded[17:0]),
+        .domain_in_reset(sys_in_reset), .domain_loaded(sys_loaded),
+        .dom_clk(sys_clk), .dom_rst(sys_rst), .cfg(sys_cfg), .cfg_loaded(sys_cfg_loaded), .cmd(sys_cmd),
+        .status_pair(sys_pair), .status_odd(sys_odd), .status_sample(sys_sample)
+    );
+
+    assign cfg_tx_c_qi = sys_cfg[17:0];
+    assign cfg_tx_c_qq = sys_cfg[49:32];
+    assign cfg_tx_offset_i = sys_cfg[79:64];
+    assign cfg_tx_offset_q = sys_cfg[111:96];
+    assign cfg_snap_length = sys_cfg[142:128];
+    assign cfg_snap_pre = sys_cfg[171:160];
+    assign cfg_snap_hop = sys_cfg[199:192];
+    assign cfg_cap_trim = sys_cfg[229:224];
+    assign cfg_tx_pattern = sys_cfg[256:256];
+    assign cfg_snap_source = sys_cfg[288:288];
+    assign cfg_snap_hop_match = sys_cfg[320:320];
+    assign cmd_snap_arm = sys_cmd[0];
+    assign cmd_trig_pop = sys_cmd[1];
+
+`ifdef SYNTHESIS
+    wire sys_sample_0_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_0 (
+        .CIN(1'b0), .A0(sts_words_read[0]), .B0(sts_gap_words[0]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[0]), .B1(sts_drop_full[0]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_0_0_carry));
+    wire sys_sample_0_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_1 (
+        .CIN(sys_sample_0_0_carry), .A0(sts_drop_gap[0]), .B0(sts_drop_late[0]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[0]), .B1(sts_snap_le_lo[0]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_0_1_carry));
+    wire sys_sample_0_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_2 (
+        .CIN(sys_sample_0_1_carry), .A0(sts_snap_count[0]), .B0(sts_trig_last_lo[0]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[0]), .B1(sts_trig_read_lo[0]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_0_2_carry));
+    wire sys_sample_0_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_3 (
+        .CIN(sys_sample_0_2_carry), .A0(sts_t0_echoes[0]), .B0(sts_t0_late[0]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[0]), .B1(sts_t0_jumps[0]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_0_3_carry));
+    wire sys_sample_0_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_4 (
+        .CIN(sys_sample_0_3_carry), .A0(sts_t0_omitted[0]), .B0(sts_t1_echoes[0]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[0]), .B1(sts_t1_dropped[0]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_0_4_carry));
+    wire sys_sample_0_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_5 (
+        .CIN(sys_sample_0_4_carry), .A0(sts_t1_jumps[0]), .B0(sts_t1_omitted[0]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[0]), .B1(sts_t2_late[0]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_0_5_carry));
+    wire sys_sample_0_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_6 (
+        .CIN(sys_sample_0_5_carry), .A0(sts_t2_dropped[0]), .B0(sts_t2_jumps[0]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[0]), .B1(sts_t3_echoes[0]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_0_6_carry));
+    wire sys_sample_0_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_7 (
+        .CIN(sys_sample_0_6_carry), .A0(sts_t3_late[0]), .B0(sts_t3_dropped[0]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[0]), .B1(sts_t3_omitted[0]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_0_7_carry));
+    wire sys_sample_0_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_8 (
+        .CIN(sys_sample_0_7_carry), .A0(sts_t4_echoes[0]), .B0(sts_t4_late[0]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[0]), .B1(sts_t4_jumps[0]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_0_8_carry));
+    wire sys_sample_0_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_9 (
+        .CIN(sys_sample_0_8_carry), .A0(sts_t4_omitted[0]), .B0(sts_t5_echoes[0]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[0]), .B1(sts_t5_dropped[0]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_0_9_carry));
+    wire sys_sample_0_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_10 (
+        .CIN(sys_sample_0_9_carry), .A0(sts_t5_jumps[0]), .B0(sts_t5_omitted[0]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[0]), .B1(sts_t6_late[0]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_0_10_carry));
+    wire sys_sample_0_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_11 (
+        .CIN(sys_sample_0_10_carry), .A0(sts_t6_dropped[0]), .B0(sts_t6_jumps[0]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[0]), .B1(sts_t7_echoes[0]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_0_11_carry));
+    wire sys_sample_0_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_12 (
+        .CIN(sys_sample_0_11_carry), .A0(sts_t7_late[0]), .B0(sts_t7_dropped[0]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[0]), .B1(sts_t7_omitted[0]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_0_12_carry));
+    wire sys_sample_0_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_13 (
+        .CIN(sys_sample_0_12_carry), .A0(sts_desc_dropped[0]), .B0(sts_trig_read_hi[0]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[0]), .B1(sts_lag[0]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_0_13_carry));
+    wire sys_sample_0_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_14 (
+        .CIN(sys_sample_0_13_carry), .A0(sts_cap_slips[0]), .B0(sts_cap_releases[0]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[0]), .B1(sts_jumps[0]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_0_14_carry));
+    wire sys_sample_0_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_15 (
+        .CIN(sys_sample_0_14_carry), .A0(sts_snap_le_hi[0]), .B0(sts_trig_last_hi[0]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[0]), .B1(sts_trig_missed[0]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_0_15_carry));
+    wire sys_sample_0_16_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_16 (
+        .CIN(sys_sample_0_15_carry), .A0(sts_desc_number[0]), .B0(sts_head[0]), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(sts_cap_phase[0]), .B1(sts_cap_phase_used[0]), .C1(sys_odd), .D1(sys_pair[33]),
+        .S0(), .S1(), .COUT(sys_sample_0_16_carry));
+    wire sys_sample_0_17_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_17 (
+        .CIN(sys_sample_0_16_carry), .A0(sts_cap_margin[0]), .B0(sts_cap_distance[0]), .C0(sys_odd), .D0(sys_pair[34]),
+        .A1(sts_cap_state[0]), .B1(sts_trig_held[0]), .C1(sys_odd), .D1(sys_pair[35]),
+        .S0(), .S1(), .COUT(sys_sample_0_17_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_0_18 (
+        .CIN(sys_sample_0_17_carry), .A0(sts_tx_status[0]), .B0(1'b0), .C0(sys_odd), .D0(sys_pair[36]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[0]), .S1(), .COUT());
+    wire sys_sample_1_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_0 (
+        .CIN(1'b0), .A0(sts_words_read[1]), .B0(sts_gap_words[1]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[1]), .B1(sts_drop_full[1]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_1_0_carry));
+    wire sys_sample_1_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_1 (
+        .CIN(sys_sample_1_0_carry), .A0(sts_drop_gap[1]), .B0(sts_drop_late[1]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[1]), .B1(sts_snap_le_lo[1]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_1_1_carry));
+    wire sys_sample_1_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_2 (
+        .CIN(sys_sample_1_1_carry), .A0(sts_snap_count[1]), .B0(sts_trig_last_lo[1]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[1]), .B1(sts_trig_read_lo[1]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_1_2_carry));
+    wire sys_sample_1_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_3 (
+        .CIN(sys_sample_1_2_carry), .A0(sts_t0_echoes[1]), .B0(sts_t0_late[1]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[1]), .B1(sts_t0_jumps[1]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_1_3_carry));
+    wire sys_sample_1_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_4 (
+        .CIN(sys_sample_1_3_carry), .A0(sts_t0_omitted[1]), .B0(sts_t1_echoes[1]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[1]), .B1(sts_t1_dropped[1]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_1_4_carry));
+    wire sys_sample_1_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_5 (
+        .CIN(sys_sample_1_4_carry), .A0(sts_t1_jumps[1]), .B0(sts_t1_omitted[1]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[1]), .B1(sts_t2_late[1]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_1_5_carry));
+    wire sys_sample_1_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_6 (
+        .CIN(sys_sample_1_5_carry), .A0(sts_t2_dropped[1]), .B0(sts_t2_jumps[1]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[1]), .B1(sts_t3_echoes[1]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_1_6_carry));
+    wire sys_sample_1_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_7 (
+        .CIN(sys_sample_1_6_carry), .A0(sts_t3_late[1]), .B0(sts_t3_dropped[1]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[1]), .B1(sts_t3_omitted[1]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_1_7_carry));
+    wire sys_sample_1_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_8 (
+        .CIN(sys_sample_1_7_carry), .A0(sts_t4_echoes[1]), .B0(sts_t4_late[1]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[1]), .B1(sts_t4_jumps[1]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_1_8_carry));
+    wire sys_sample_1_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_9 (
+        .CIN(sys_sample_1_8_carry), .A0(sts_t4_omitted[1]), .B0(sts_t5_echoes[1]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[1]), .B1(sts_t5_dropped[1]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_1_9_carry));
+    wire sys_sample_1_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_10 (
+        .CIN(sys_sample_1_9_carry), .A0(sts_t5_jumps[1]), .B0(sts_t5_omitted[1]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[1]), .B1(sts_t6_late[1]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_1_10_carry));
+    wire sys_sample_1_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_11 (
+        .CIN(sys_sample_1_10_carry), .A0(sts_t6_dropped[1]), .B0(sts_t6_jumps[1]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[1]), .B1(sts_t7_echoes[1]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_1_11_carry));
+    wire sys_sample_1_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_12 (
+        .CIN(sys_sample_1_11_carry), .A0(sts_t7_late[1]), .B0(sts_t7_dropped[1]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[1]), .B1(sts_t7_omitted[1]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_1_12_carry));
+    wire sys_sample_1_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_13 (
+        .CIN(sys_sample_1_12_carry), .A0(sts_desc_dropped[1]), .B0(sts_trig_read_hi[1]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[1]), .B1(sts_lag[1]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_1_13_carry));
+    wire sys_sample_1_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_14 (
+        .CIN(sys_sample_1_13_carry), .A0(sts_cap_slips[1]), .B0(sts_cap_releases[1]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[1]), .B1(sts_jumps[1]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_1_14_carry));
+    wire sys_sample_1_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_15 (
+        .CIN(sys_sample_1_14_carry), .A0(sts_snap_le_hi[1]), .B0(sts_trig_last_hi[1]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[1]), .B1(sts_trig_missed[1]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_1_15_carry));
+    wire sys_sample_1_16_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_16 (
+        .CIN(sys_sample_1_15_carry), .A0(sts_desc_number[1]), .B0(sts_head[1]), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(sts_cap_phase[1]), .B1(sts_cap_phase_used[1]), .C1(sys_odd), .D1(sys_pair[33]),
+        .S0(), .S1(), .COUT(sys_sample_1_16_carry));
+    wire sys_sample_1_17_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_17 (
+        .CIN(sys_sample_1_16_carry), .A0(sts_cap_margin[1]), .B0(sts_cap_distance[1]), .C0(sys_odd), .D0(sys_pair[34]),
+        .A1(sts_cap_state[1]), .B1(sts_trig_held[1]), .C1(sys_odd), .D1(sys_pair[35]),
+        .S0(), .S1(), .COUT(sys_sample_1_17_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_1_18 (
+        .CIN(sys_sample_1_17_carry), .A0(sts_tx_status[1]), .B0(1'b0), .C0(sys_odd), .D0(sys_pair[36]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[1]), .S1(), .COUT());
+    wire sys_sample_2_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_0 (
+        .CIN(1'b0), .A0(sts_words_read[2]), .B0(sts_gap_words[2]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[2]), .B1(sts_drop_full[2]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_2_0_carry));
+    wire sys_sample_2_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_1 (
+        .CIN(sys_sample_2_0_carry), .A0(sts_drop_gap[2]), .B0(sts_drop_late[2]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[2]), .B1(sts_snap_le_lo[2]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_2_1_carry));
+    wire sys_sample_2_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_2 (
+        .CIN(sys_sample_2_1_carry), .A0(sts_snap_count[2]), .B0(sts_trig_last_lo[2]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[2]), .B1(sts_trig_read_lo[2]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_2_2_carry));
+    wire sys_sample_2_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_3 (
+        .CIN(sys_sample_2_2_carry), .A0(sts_t0_echoes[2]), .B0(sts_t0_late[2]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[2]), .B1(sts_t0_jumps[2]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_2_3_carry));
+    wire sys_sample_2_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_4 (
+        .CIN(sys_sample_2_3_carry), .A0(sts_t0_omitted[2]), .B0(sts_t1_echoes[2]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[2]), .B1(sts_t1_dropped[2]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_2_4_carry));
+    wire sys_sample_2_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_5 (
+        .CIN(sys_sample_2_4_carry), .A0(sts_t1_jumps[2]), .B0(sts_t1_omitted[2]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[2]), .B1(sts_t2_late[2]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_2_5_carry));
+    wire sys_sample_2_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_6 (
+        .CIN(sys_sample_2_5_carry), .A0(sts_t2_dropped[2]), .B0(sts_t2_jumps[2]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[2]), .B1(sts_t3_echoes[2]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_2_6_carry));
+    wire sys_sample_2_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_7 (
+        .CIN(sys_sample_2_6_carry), .A0(sts_t3_late[2]), .B0(sts_t3_dropped[2]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[2]), .B1(sts_t3_omitted[2]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_2_7_carry));
+    wire sys_sample_2_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_8 (
+        .CIN(sys_sample_2_7_carry), .A0(sts_t4_echoes[2]), .B0(sts_t4_late[2]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[2]), .B1(sts_t4_jumps[2]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_2_8_carry));
+    wire sys_sample_2_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_9 (
+        .CIN(sys_sample_2_8_carry), .A0(sts_t4_omitted[2]), .B0(sts_t5_echoes[2]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[2]), .B1(sts_t5_dropped[2]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_2_9_carry));
+    wire sys_sample_2_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_10 (
+        .CIN(sys_sample_2_9_carry), .A0(sts_t5_jumps[2]), .B0(sts_t5_omitted[2]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[2]), .B1(sts_t6_late[2]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_2_10_carry));
+    wire sys_sample_2_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_11 (
+        .CIN(sys_sample_2_10_carry), .A0(sts_t6_dropped[2]), .B0(sts_t6_jumps[2]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[2]), .B1(sts_t7_echoes[2]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_2_11_carry));
+    wire sys_sample_2_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_12 (
+        .CIN(sys_sample_2_11_carry), .A0(sts_t7_late[2]), .B0(sts_t7_dropped[2]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[2]), .B1(sts_t7_omitted[2]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_2_12_carry));
+    wire sys_sample_2_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_13 (
+        .CIN(sys_sample_2_12_carry), .A0(sts_desc_dropped[2]), .B0(sts_trig_read_hi[2]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[2]), .B1(sts_lag[2]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_2_13_carry));
+    wire sys_sample_2_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_14 (
+        .CIN(sys_sample_2_13_carry), .A0(sts_cap_slips[2]), .B0(sts_cap_releases[2]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[2]), .B1(sts_jumps[2]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_2_14_carry));
+    wire sys_sample_2_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_15 (
+        .CIN(sys_sample_2_14_carry), .A0(sts_snap_le_hi[2]), .B0(sts_trig_last_hi[2]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[2]), .B1(sts_trig_missed[2]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_2_15_carry));
+    wire sys_sample_2_16_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_16 (
+        .CIN(sys_sample_2_15_carry), .A0(sts_desc_number[2]), .B0(sts_head[2]), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(sts_cap_phase[2]), .B1(sts_cap_phase_used[2]), .C1(sys_odd), .D1(sys_pair[33]),
+        .S0(), .S1(), .COUT(sys_sample_2_16_carry));
+    wire sys_sample_2_17_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_17 (
+        .CIN(sys_sample_2_16_carry), .A0(sts_cap_margin[2]), .B0(sts_cap_distance[2]), .C0(sys_odd), .D0(sys_pair[34]),
+        .A1(sts_cap_state[2]), .B1(sts_trig_held[2]), .C1(sys_odd), .D1(sys_pair[35]),
+        .S0(), .S1(), .COUT(sys_sample_2_17_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_2_18 (
+        .CIN(sys_sample_2_17_carry), .A0(sts_tx_status[2]), .B0(1'b0), .C0(sys_odd), .D0(sys_pair[36]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[2]), .S1(), .COUT());
+    wire sys_sample_3_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_0 (
+        .CIN(1'b0), .A0(sts_words_read[3]), .B0(sts_gap_words[3]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[3]), .B1(sts_drop_full[3]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_3_0_carry));
+    wire sys_sample_3_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_1 (
+        .CIN(sys_sample_3_0_carry), .A0(sts_drop_gap[3]), .B0(sts_drop_late[3]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[3]), .B1(sts_snap_le_lo[3]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_3_1_carry));
+    wire sys_sample_3_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_2 (
+        .CIN(sys_sample_3_1_carry), .A0(sts_snap_count[3]), .B0(sts_trig_last_lo[3]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[3]), .B1(sts_trig_read_lo[3]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_3_2_carry));
+    wire sys_sample_3_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_3 (
+        .CIN(sys_sample_3_2_carry), .A0(sts_t0_echoes[3]), .B0(sts_t0_late[3]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[3]), .B1(sts_t0_jumps[3]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_3_3_carry));
+    wire sys_sample_3_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_4 (
+        .CIN(sys_sample_3_3_carry), .A0(sts_t0_omitted[3]), .B0(sts_t1_echoes[3]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[3]), .B1(sts_t1_dropped[3]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_3_4_carry));
+    wire sys_sample_3_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_5 (
+        .CIN(sys_sample_3_4_carry), .A0(sts_t1_jumps[3]), .B0(sts_t1_omitted[3]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[3]), .B1(sts_t2_late[3]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_3_5_carry));
+    wire sys_sample_3_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_6 (
+        .CIN(sys_sample_3_5_carry), .A0(sts_t2_dropped[3]), .B0(sts_t2_jumps[3]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[3]), .B1(sts_t3_echoes[3]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_3_6_carry));
+    wire sys_sample_3_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_7 (
+        .CIN(sys_sample_3_6_carry), .A0(sts_t3_late[3]), .B0(sts_t3_dropped[3]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[3]), .B1(sts_t3_omitted[3]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_3_7_carry));
+    wire sys_sample_3_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_8 (
+        .CIN(sys_sample_3_7_carry), .A0(sts_t4_echoes[3]), .B0(sts_t4_late[3]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[3]), .B1(sts_t4_jumps[3]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_3_8_carry));
+    wire sys_sample_3_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_9 (
+        .CIN(sys_sample_3_8_carry), .A0(sts_t4_omitted[3]), .B0(sts_t5_echoes[3]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[3]), .B1(sts_t5_dropped[3]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_3_9_carry));
+    wire sys_sample_3_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_10 (
+        .CIN(sys_sample_3_9_carry), .A0(sts_t5_jumps[3]), .B0(sts_t5_omitted[3]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[3]), .B1(sts_t6_late[3]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_3_10_carry));
+    wire sys_sample_3_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_11 (
+        .CIN(sys_sample_3_10_carry), .A0(sts_t6_dropped[3]), .B0(sts_t6_jumps[3]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[3]), .B1(sts_t7_echoes[3]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_3_11_carry));
+    wire sys_sample_3_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_12 (
+        .CIN(sys_sample_3_11_carry), .A0(sts_t7_late[3]), .B0(sts_t7_dropped[3]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[3]), .B1(sts_t7_omitted[3]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_3_12_carry));
+    wire sys_sample_3_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_13 (
+        .CIN(sys_sample_3_12_carry), .A0(sts_desc_dropped[3]), .B0(sts_trig_read_hi[3]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[3]), .B1(sts_lag[3]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_3_13_carry));
+    wire sys_sample_3_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_14 (
+        .CIN(sys_sample_3_13_carry), .A0(sts_cap_slips[3]), .B0(sts_cap_releases[3]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[3]), .B1(sts_jumps[3]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_3_14_carry));
+    wire sys_sample_3_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_15 (
+        .CIN(sys_sample_3_14_carry), .A0(sts_snap_le_hi[3]), .B0(sts_trig_last_hi[3]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[3]), .B1(sts_trig_missed[3]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_3_15_carry));
+    wire sys_sample_3_16_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_16 (
+        .CIN(sys_sample_3_15_carry), .A0(sts_desc_number[3]), .B0(sts_head[3]), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(sts_cap_phase[3]), .B1(sts_cap_phase_used[3]), .C1(sys_odd), .D1(sys_pair[33]),
+        .S0(), .S1(), .COUT(sys_sample_3_16_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_3_17 (
+        .CIN(sys_sample_3_16_carry), .A0(sts_cap_margin[3]), .B0(sts_cap_distance[3]), .C0(sys_odd), .D0(sys_pair[34]),
+        .A1(sts_cap_state[3]), .B1(sts_trig_held[3]), .C1(sys_odd), .D1(sys_pair[35]),
+        .S0(), .S1(sys_sample[3]), .COUT());
+    wire sys_sample_4_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_0 (
+        .CIN(1'b0), .A0(sts_words_read[4]), .B0(sts_gap_words[4]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[4]), .B1(sts_drop_full[4]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_4_0_carry));
+    wire sys_sample_4_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_1 (
+        .CIN(sys_sample_4_0_carry), .A0(sts_drop_gap[4]), .B0(sts_drop_late[4]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[4]), .B1(sts_snap_le_lo[4]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_4_1_carry));
+    wire sys_sample_4_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_2 (
+        .CIN(sys_sample_4_1_carry), .A0(sts_snap_count[4]), .B0(sts_trig_last_lo[4]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[4]), .B1(sts_trig_read_lo[4]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_4_2_carry));
+    wire sys_sample_4_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_3 (
+        .CIN(sys_sample_4_2_carry), .A0(sts_t0_echoes[4]), .B0(sts_t0_late[4]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[4]), .B1(sts_t0_jumps[4]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_4_3_carry));
+    wire sys_sample_4_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_4 (
+        .CIN(sys_sample_4_3_carry), .A0(sts_t0_omitted[4]), .B0(sts_t1_echoes[4]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[4]), .B1(sts_t1_dropped[4]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_4_4_carry));
+    wire sys_sample_4_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_5 (
+        .CIN(sys_sample_4_4_carry), .A0(sts_t1_jumps[4]), .B0(sts_t1_omitted[4]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[4]), .B1(sts_t2_late[4]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_4_5_carry));
+    wire sys_sample_4_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_6 (
+        .CIN(sys_sample_4_5_carry), .A0(sts_t2_dropped[4]), .B0(sts_t2_jumps[4]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[4]), .B1(sts_t3_echoes[4]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_4_6_carry));
+    wire sys_sample_4_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_7 (
+        .CIN(sys_sample_4_6_carry), .A0(sts_t3_late[4]), .B0(sts_t3_dropped[4]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[4]), .B1(sts_t3_omitted[4]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_4_7_carry));
+    wire sys_sample_4_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_8 (
+        .CIN(sys_sample_4_7_carry), .A0(sts_t4_echoes[4]), .B0(sts_t4_late[4]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[4]), .B1(sts_t4_jumps[4]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_4_8_carry));
+    wire sys_sample_4_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_9 (
+        .CIN(sys_sample_4_8_carry), .A0(sts_t4_omitted[4]), .B0(sts_t5_echoes[4]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[4]), .B1(sts_t5_dropped[4]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_4_9_carry));
+    wire sys_sample_4_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_10 (
+        .CIN(sys_sample_4_9_carry), .A0(sts_t5_jumps[4]), .B0(sts_t5_omitted[4]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[4]), .B1(sts_t6_late[4]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_4_10_carry));
+    wire sys_sample_4_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_11 (
+        .CIN(sys_sample_4_10_carry), .A0(sts_t6_dropped[4]), .B0(sts_t6_jumps[4]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[4]), .B1(sts_t7_echoes[4]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_4_11_carry));
+    wire sys_sample_4_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_12 (
+        .CIN(sys_sample_4_11_carry), .A0(sts_t7_late[4]), .B0(sts_t7_dropped[4]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[4]), .B1(sts_t7_omitted[4]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_4_12_carry));
+    wire sys_sample_4_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_13 (
+        .CIN(sys_sample_4_12_carry), .A0(sts_desc_dropped[4]), .B0(sts_trig_read_hi[4]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[4]), .B1(sts_lag[4]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_4_13_carry));
+    wire sys_sample_4_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_14 (
+        .CIN(sys_sample_4_13_carry), .A0(sts_cap_slips[4]), .B0(sts_cap_releases[4]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[4]), .B1(sts_jumps[4]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_4_14_carry));
+    wire sys_sample_4_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_15 (
+        .CIN(sys_sample_4_14_carry), .A0(sts_snap_le_hi[4]), .B0(sts_trig_last_hi[4]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[4]), .B1(sts_trig_missed[4]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_4_15_carry));
+    wire sys_sample_4_16_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_16 (
+        .CIN(sys_sample_4_15_carry), .A0(sts_desc_number[4]), .B0(sts_head[4]), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(sts_cap_phase[4]), .B1(sts_cap_phase_used[4]), .C1(sys_odd), .D1(sys_pair[33]),
+        .S0(), .S1(), .COUT(sys_sample_4_16_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_4_17 (
+        .CIN(sys_sample_4_16_carry), .A0(sts_cap_margin[4]), .B0(sts_cap_distance[4]), .C0(sys_odd), .D0(sys_pair[34]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[4]), .S1(), .COUT());
+    wire sys_sample_5_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_0 (
+        .CIN(1'b0), .A0(sts_words_read[5]), .B0(sts_gap_words[5]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[5]), .B1(sts_drop_full[5]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_5_0_carry));
+    wire sys_sample_5_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_1 (
+        .CIN(sys_sample_5_0_carry), .A0(sts_drop_gap[5]), .B0(sts_drop_late[5]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[5]), .B1(sts_snap_le_lo[5]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_5_1_carry));
+    wire sys_sample_5_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_2 (
+        .CIN(sys_sample_5_1_carry), .A0(sts_snap_count[5]), .B0(sts_trig_last_lo[5]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[5]), .B1(sts_trig_read_lo[5]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_5_2_carry));
+    wire sys_sample_5_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_3 (
+        .CIN(sys_sample_5_2_carry), .A0(sts_t0_echoes[5]), .B0(sts_t0_late[5]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[5]), .B1(sts_t0_jumps[5]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_5_3_carry));
+    wire sys_sample_5_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_4 (
+        .CIN(sys_sample_5_3_carry), .A0(sts_t0_omitted[5]), .B0(sts_t1_echoes[5]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[5]), .B1(sts_t1_dropped[5]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_5_4_carry));
+    wire sys_sample_5_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_5 (
+        .CIN(sys_sample_5_4_carry), .A0(sts_t1_jumps[5]), .B0(sts_t1_omitted[5]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[5]), .B1(sts_t2_late[5]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_5_5_carry));
+    wire sys_sample_5_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_6 (
+        .CIN(sys_sample_5_5_carry), .A0(sts_t2_dropped[5]), .B0(sts_t2_jumps[5]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[5]), .B1(sts_t3_echoes[5]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_5_6_carry));
+    wire sys_sample_5_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_7 (
+        .CIN(sys_sample_5_6_carry), .A0(sts_t3_late[5]), .B0(sts_t3_dropped[5]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[5]), .B1(sts_t3_omitted[5]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_5_7_carry));
+    wire sys_sample_5_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_8 (
+        .CIN(sys_sample_5_7_carry), .A0(sts_t4_echoes[5]), .B0(sts_t4_late[5]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[5]), .B1(sts_t4_jumps[5]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_5_8_carry));
+    wire sys_sample_5_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_9 (
+        .CIN(sys_sample_5_8_carry), .A0(sts_t4_omitted[5]), .B0(sts_t5_echoes[5]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[5]), .B1(sts_t5_dropped[5]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_5_9_carry));
+    wire sys_sample_5_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_10 (
+        .CIN(sys_sample_5_9_carry), .A0(sts_t5_jumps[5]), .B0(sts_t5_omitted[5]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[5]), .B1(sts_t6_late[5]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_5_10_carry));
+    wire sys_sample_5_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_11 (
+        .CIN(sys_sample_5_10_carry), .A0(sts_t6_dropped[5]), .B0(sts_t6_jumps[5]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[5]), .B1(sts_t7_echoes[5]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_5_11_carry));
+    wire sys_sample_5_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_12 (
+        .CIN(sys_sample_5_11_carry), .A0(sts_t7_late[5]), .B0(sts_t7_dropped[5]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[5]), .B1(sts_t7_omitted[5]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_5_12_carry));
+    wire sys_sample_5_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_13 (
+        .CIN(sys_sample_5_12_carry), .A0(sts_desc_dropped[5]), .B0(sts_trig_read_hi[5]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[5]), .B1(sts_lag[5]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_5_13_carry));
+    wire sys_sample_5_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_14 (
+        .CIN(sys_sample_5_13_carry), .A0(sts_cap_slips[5]), .B0(sts_cap_releases[5]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[5]), .B1(sts_jumps[5]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_5_14_carry));
+    wire sys_sample_5_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_15 (
+        .CIN(sys_sample_5_14_carry), .A0(sts_snap_le_hi[5]), .B0(sts_trig_last_hi[5]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[5]), .B1(sts_trig_missed[5]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_5_15_carry));
+    wire sys_sample_5_16_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_16 (
+        .CIN(sys_sample_5_15_carry), .A0(sts_desc_number[5]), .B0(sts_head[5]), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(sts_cap_phase[5]), .B1(sts_cap_phase_used[5]), .C1(sys_odd), .D1(sys_pair[33]),
+        .S0(), .S1(), .COUT(sys_sample_5_16_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_5_17 (
+        .CIN(sys_sample_5_16_carry), .A0(sts_cap_margin[5]), .B0(1'b0), .C0(sys_odd), .D0(sys_pair[34]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[5]), .S1(), .COUT());
+    wire sys_sample_6_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_0 (
+        .CIN(1'b0), .A0(sts_words_read[6]), .B0(sts_gap_words[6]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[6]), .B1(sts_drop_full[6]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_6_0_carry));
+    wire sys_sample_6_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_1 (
+        .CIN(sys_sample_6_0_carry), .A0(sts_drop_gap[6]), .B0(sts_drop_late[6]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[6]), .B1(sts_snap_le_lo[6]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_6_1_carry));
+    wire sys_sample_6_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_2 (
+        .CIN(sys_sample_6_1_carry), .A0(sts_snap_count[6]), .B0(sts_trig_last_lo[6]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[6]), .B1(sts_trig_read_lo[6]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_6_2_carry));
+    wire sys_sample_6_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_3 (
+        .CIN(sys_sample_6_2_carry), .A0(sts_t0_echoes[6]), .B0(sts_t0_late[6]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[6]), .B1(sts_t0_jumps[6]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_6_3_carry));
+    wire sys_sample_6_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_4 (
+        .CIN(sys_sample_6_3_carry), .A0(sts_t0_omitted[6]), .B0(sts_t1_echoes[6]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[6]), .B1(sts_t1_dropped[6]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_6_4_carry));
+    wire sys_sample_6_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_5 (
+        .CIN(sys_sample_6_4_carry), .A0(sts_t1_jumps[6]), .B0(sts_t1_omitted[6]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[6]), .B1(sts_t2_late[6]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_6_5_carry));
+    wire sys_sample_6_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_6 (
+        .CIN(sys_sample_6_5_carry), .A0(sts_t2_dropped[6]), .B0(sts_t2_jumps[6]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[6]), .B1(sts_t3_echoes[6]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_6_6_carry));
+    wire sys_sample_6_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_7 (
+        .CIN(sys_sample_6_6_carry), .A0(sts_t3_late[6]), .B0(sts_t3_dropped[6]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[6]), .B1(sts_t3_omitted[6]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_6_7_carry));
+    wire sys_sample_6_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_8 (
+        .CIN(sys_sample_6_7_carry), .A0(sts_t4_echoes[6]), .B0(sts_t4_late[6]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[6]), .B1(sts_t4_jumps[6]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_6_8_carry));
+    wire sys_sample_6_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_9 (
+        .CIN(sys_sample_6_8_carry), .A0(sts_t4_omitted[6]), .B0(sts_t5_echoes[6]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[6]), .B1(sts_t5_dropped[6]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_6_9_carry));
+    wire sys_sample_6_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_10 (
+        .CIN(sys_sample_6_9_carry), .A0(sts_t5_jumps[6]), .B0(sts_t5_omitted[6]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[6]), .B1(sts_t6_late[6]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_6_10_carry));
+    wire sys_sample_6_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_11 (
+        .CIN(sys_sample_6_10_carry), .A0(sts_t6_dropped[6]), .B0(sts_t6_jumps[6]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[6]), .B1(sts_t7_echoes[6]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_6_11_carry));
+    wire sys_sample_6_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_12 (
+        .CIN(sys_sample_6_11_carry), .A0(sts_t7_late[6]), .B0(sts_t7_dropped[6]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[6]), .B1(sts_t7_omitted[6]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_6_12_carry));
+    wire sys_sample_6_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_13 (
+        .CIN(sys_sample_6_12_carry), .A0(sts_desc_dropped[6]), .B0(sts_trig_read_hi[6]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[6]), .B1(sts_lag[6]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_6_13_carry));
+    wire sys_sample_6_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_14 (
+        .CIN(sys_sample_6_13_carry), .A0(sts_cap_slips[6]), .B0(sts_cap_releases[6]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[6]), .B1(sts_jumps[6]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_6_14_carry));
+    wire sys_sample_6_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_15 (
+        .CIN(sys_sample_6_14_carry), .A0(sts_snap_le_hi[6]), .B0(sts_trig_last_hi[6]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[6]), .B1(sts_trig_missed[6]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_6_15_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_6_16 (
+        .CIN(sys_sample_6_15_carry), .A0(sts_desc_number[6]), .B0(sts_head[6]), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[6]), .S1(), .COUT());
+    wire sys_sample_7_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_0 (
+        .CIN(1'b0), .A0(sts_words_read[7]), .B0(sts_gap_words[7]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[7]), .B1(sts_drop_full[7]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_7_0_carry));
+    wire sys_sample_7_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_1 (
+        .CIN(sys_sample_7_0_carry), .A0(sts_drop_gap[7]), .B0(sts_drop_late[7]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[7]), .B1(sts_snap_le_lo[7]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_7_1_carry));
+    wire sys_sample_7_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_2 (
+        .CIN(sys_sample_7_1_carry), .A0(sts_snap_count[7]), .B0(sts_trig_last_lo[7]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[7]), .B1(sts_trig_read_lo[7]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_7_2_carry));
+    wire sys_sample_7_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_3 (
+        .CIN(sys_sample_7_2_carry), .A0(sts_t0_echoes[7]), .B0(sts_t0_late[7]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[7]), .B1(sts_t0_jumps[7]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_7_3_carry));
+    wire sys_sample_7_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_4 (
+        .CIN(sys_sample_7_3_carry), .A0(sts_t0_omitted[7]), .B0(sts_t1_echoes[7]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[7]), .B1(sts_t1_dropped[7]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_7_4_carry));
+    wire sys_sample_7_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_5 (
+        .CIN(sys_sample_7_4_carry), .A0(sts_t1_jumps[7]), .B0(sts_t1_omitted[7]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[7]), .B1(sts_t2_late[7]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_7_5_carry));
+    wire sys_sample_7_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_6 (
+        .CIN(sys_sample_7_5_carry), .A0(sts_t2_dropped[7]), .B0(sts_t2_jumps[7]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[7]), .B1(sts_t3_echoes[7]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_7_6_carry));
+    wire sys_sample_7_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_7 (
+        .CIN(sys_sample_7_6_carry), .A0(sts_t3_late[7]), .B0(sts_t3_dropped[7]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[7]), .B1(sts_t3_omitted[7]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_7_7_carry));
+    wire sys_sample_7_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_8 (
+        .CIN(sys_sample_7_7_carry), .A0(sts_t4_echoes[7]), .B0(sts_t4_late[7]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[7]), .B1(sts_t4_jumps[7]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_7_8_carry));
+    wire sys_sample_7_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_9 (
+        .CIN(sys_sample_7_8_carry), .A0(sts_t4_omitted[7]), .B0(sts_t5_echoes[7]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[7]), .B1(sts_t5_dropped[7]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_7_9_carry));
+    wire sys_sample_7_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_10 (
+        .CIN(sys_sample_7_9_carry), .A0(sts_t5_jumps[7]), .B0(sts_t5_omitted[7]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[7]), .B1(sts_t6_late[7]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_7_10_carry));
+    wire sys_sample_7_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_11 (
+        .CIN(sys_sample_7_10_carry), .A0(sts_t6_dropped[7]), .B0(sts_t6_jumps[7]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[7]), .B1(sts_t7_echoes[7]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_7_11_carry));
+    wire sys_sample_7_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_12 (
+        .CIN(sys_sample_7_11_carry), .A0(sts_t7_late[7]), .B0(sts_t7_dropped[7]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[7]), .B1(sts_t7_omitted[7]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_7_12_carry));
+    wire sys_sample_7_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_13 (
+        .CIN(sys_sample_7_12_carry), .A0(sts_desc_dropped[7]), .B0(sts_trig_read_hi[7]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[7]), .B1(sts_lag[7]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_7_13_carry));
+    wire sys_sample_7_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_14 (
+        .CIN(sys_sample_7_13_carry), .A0(sts_cap_slips[7]), .B0(sts_cap_releases[7]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[7]), .B1(sts_jumps[7]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_7_14_carry));
+    wire sys_sample_7_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_15 (
+        .CIN(sys_sample_7_14_carry), .A0(sts_snap_le_hi[7]), .B0(sts_trig_last_hi[7]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[7]), .B1(sts_trig_missed[7]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_7_15_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_7_16 (
+        .CIN(sys_sample_7_15_carry), .A0(sts_desc_number[7]), .B0(sts_head[7]), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[7]), .S1(), .COUT());
+    wire sys_sample_8_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_0 (
+        .CIN(1'b0), .A0(sts_words_read[8]), .B0(sts_gap_words[8]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[8]), .B1(sts_drop_full[8]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_8_0_carry));
+    wire sys_sample_8_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_1 (
+        .CIN(sys_sample_8_0_carry), .A0(sts_drop_gap[8]), .B0(sts_drop_late[8]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[8]), .B1(sts_snap_le_lo[8]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_8_1_carry));
+    wire sys_sample_8_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_2 (
+        .CIN(sys_sample_8_1_carry), .A0(sts_snap_count[8]), .B0(sts_trig_last_lo[8]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[8]), .B1(sts_trig_read_lo[8]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_8_2_carry));
+    wire sys_sample_8_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_3 (
+        .CIN(sys_sample_8_2_carry), .A0(sts_t0_echoes[8]), .B0(sts_t0_late[8]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[8]), .B1(sts_t0_jumps[8]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_8_3_carry));
+    wire sys_sample_8_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_4 (
+        .CIN(sys_sample_8_3_carry), .A0(sts_t0_omitted[8]), .B0(sts_t1_echoes[8]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[8]), .B1(sts_t1_dropped[8]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_8_4_carry));
+    wire sys_sample_8_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_5 (
+        .CIN(sys_sample_8_4_carry), .A0(sts_t1_jumps[8]), .B0(sts_t1_omitted[8]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[8]), .B1(sts_t2_late[8]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_8_5_carry));
+    wire sys_sample_8_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_6 (
+        .CIN(sys_sample_8_5_carry), .A0(sts_t2_dropped[8]), .B0(sts_t2_jumps[8]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[8]), .B1(sts_t3_echoes[8]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_8_6_carry));
+    wire sys_sample_8_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_7 (
+        .CIN(sys_sample_8_6_carry), .A0(sts_t3_late[8]), .B0(sts_t3_dropped[8]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[8]), .B1(sts_t3_omitted[8]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_8_7_carry));
+    wire sys_sample_8_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_8 (
+        .CIN(sys_sample_8_7_carry), .A0(sts_t4_echoes[8]), .B0(sts_t4_late[8]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[8]), .B1(sts_t4_jumps[8]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_8_8_carry));
+    wire sys_sample_8_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_9 (
+        .CIN(sys_sample_8_8_carry), .A0(sts_t4_omitted[8]), .B0(sts_t5_echoes[8]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[8]), .B1(sts_t5_dropped[8]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_8_9_carry));
+    wire sys_sample_8_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_10 (
+        .CIN(sys_sample_8_9_carry), .A0(sts_t5_jumps[8]), .B0(sts_t5_omitted[8]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[8]), .B1(sts_t6_late[8]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_8_10_carry));
+    wire sys_sample_8_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_11 (
+        .CIN(sys_sample_8_10_carry), .A0(sts_t6_dropped[8]), .B0(sts_t6_jumps[8]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[8]), .B1(sts_t7_echoes[8]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_8_11_carry));
+    wire sys_sample_8_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_12 (
+        .CIN(sys_sample_8_11_carry), .A0(sts_t7_late[8]), .B0(sts_t7_dropped[8]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[8]), .B1(sts_t7_omitted[8]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_8_12_carry));
+    wire sys_sample_8_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_13 (
+        .CIN(sys_sample_8_12_carry), .A0(sts_desc_dropped[8]), .B0(sts_trig_read_hi[8]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[8]), .B1(sts_lag[8]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_8_13_carry));
+    wire sys_sample_8_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_14 (
+        .CIN(sys_sample_8_13_carry), .A0(sts_cap_slips[8]), .B0(sts_cap_releases[8]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[8]), .B1(sts_jumps[8]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_8_14_carry));
+    wire sys_sample_8_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_15 (
+        .CIN(sys_sample_8_14_carry), .A0(sts_snap_le_hi[8]), .B0(sts_trig_last_hi[8]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[8]), .B1(sts_trig_missed[8]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_8_15_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_8_16 (
+        .CIN(sys_sample_8_15_carry), .A0(sts_desc_number[8]), .B0(sts_head[8]), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[8]), .S1(), .COUT());
+    wire sys_sample_9_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_0 (
+        .CIN(1'b0), .A0(sts_words_read[9]), .B0(sts_gap_words[9]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[9]), .B1(sts_drop_full[9]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_9_0_carry));
+    wire sys_sample_9_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_1 (
+        .CIN(sys_sample_9_0_carry), .A0(sts_drop_gap[9]), .B0(sts_drop_late[9]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[9]), .B1(sts_snap_le_lo[9]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_9_1_carry));
+    wire sys_sample_9_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_2 (
+        .CIN(sys_sample_9_1_carry), .A0(sts_snap_count[9]), .B0(sts_trig_last_lo[9]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[9]), .B1(sts_trig_read_lo[9]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_9_2_carry));
+    wire sys_sample_9_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_3 (
+        .CIN(sys_sample_9_2_carry), .A0(sts_t0_echoes[9]), .B0(sts_t0_late[9]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[9]), .B1(sts_t0_jumps[9]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_9_3_carry));
+    wire sys_sample_9_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_4 (
+        .CIN(sys_sample_9_3_carry), .A0(sts_t0_omitted[9]), .B0(sts_t1_echoes[9]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[9]), .B1(sts_t1_dropped[9]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_9_4_carry));
+    wire sys_sample_9_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_5 (
+        .CIN(sys_sample_9_4_carry), .A0(sts_t1_jumps[9]), .B0(sts_t1_omitted[9]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[9]), .B1(sts_t2_late[9]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_9_5_carry));
+    wire sys_sample_9_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_6 (
+        .CIN(sys_sample_9_5_carry), .A0(sts_t2_dropped[9]), .B0(sts_t2_jumps[9]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[9]), .B1(sts_t3_echoes[9]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_9_6_carry));
+    wire sys_sample_9_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_7 (
+        .CIN(sys_sample_9_6_carry), .A0(sts_t3_late[9]), .B0(sts_t3_dropped[9]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[9]), .B1(sts_t3_omitted[9]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_9_7_carry));
+    wire sys_sample_9_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_8 (
+        .CIN(sys_sample_9_7_carry), .A0(sts_t4_echoes[9]), .B0(sts_t4_late[9]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[9]), .B1(sts_t4_jumps[9]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_9_8_carry));
+    wire sys_sample_9_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_9 (
+        .CIN(sys_sample_9_8_carry), .A0(sts_t4_omitted[9]), .B0(sts_t5_echoes[9]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[9]), .B1(sts_t5_dropped[9]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_9_9_carry));
+    wire sys_sample_9_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_10 (
+        .CIN(sys_sample_9_9_carry), .A0(sts_t5_jumps[9]), .B0(sts_t5_omitted[9]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[9]), .B1(sts_t6_late[9]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_9_10_carry));
+    wire sys_sample_9_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_11 (
+        .CIN(sys_sample_9_10_carry), .A0(sts_t6_dropped[9]), .B0(sts_t6_jumps[9]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[9]), .B1(sts_t7_echoes[9]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_9_11_carry));
+    wire sys_sample_9_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_12 (
+        .CIN(sys_sample_9_11_carry), .A0(sts_t7_late[9]), .B0(sts_t7_dropped[9]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[9]), .B1(sts_t7_omitted[9]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_9_12_carry));
+    wire sys_sample_9_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_13 (
+        .CIN(sys_sample_9_12_carry), .A0(sts_desc_dropped[9]), .B0(sts_trig_read_hi[9]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[9]), .B1(sts_lag[9]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_9_13_carry));
+    wire sys_sample_9_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_14 (
+        .CIN(sys_sample_9_13_carry), .A0(sts_cap_slips[9]), .B0(sts_cap_releases[9]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[9]), .B1(sts_jumps[9]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_9_14_carry));
+    wire sys_sample_9_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_15 (
+        .CIN(sys_sample_9_14_carry), .A0(sts_snap_le_hi[9]), .B0(sts_trig_last_hi[9]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[9]), .B1(sts_trig_missed[9]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_9_15_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_9_16 (
+        .CIN(sys_sample_9_15_carry), .A0(sts_desc_number[9]), .B0(sts_head[9]), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[9]), .S1(), .COUT());
+    wire sys_sample_10_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_0 (
+        .CIN(1'b0), .A0(sts_words_read[10]), .B0(sts_gap_words[10]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[10]), .B1(sts_drop_full[10]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_10_0_carry));
+    wire sys_sample_10_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_1 (
+        .CIN(sys_sample_10_0_carry), .A0(sts_drop_gap[10]), .B0(sts_drop_late[10]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[10]), .B1(sts_snap_le_lo[10]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_10_1_carry));
+    wire sys_sample_10_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_2 (
+        .CIN(sys_sample_10_1_carry), .A0(sts_snap_count[10]), .B0(sts_trig_last_lo[10]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[10]), .B1(sts_trig_read_lo[10]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_10_2_carry));
+    wire sys_sample_10_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_3 (
+        .CIN(sys_sample_10_2_carry), .A0(sts_t0_echoes[10]), .B0(sts_t0_late[10]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[10]), .B1(sts_t0_jumps[10]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_10_3_carry));
+    wire sys_sample_10_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_4 (
+        .CIN(sys_sample_10_3_carry), .A0(sts_t0_omitted[10]), .B0(sts_t1_echoes[10]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[10]), .B1(sts_t1_dropped[10]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_10_4_carry));
+    wire sys_sample_10_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_5 (
+        .CIN(sys_sample_10_4_carry), .A0(sts_t1_jumps[10]), .B0(sts_t1_omitted[10]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[10]), .B1(sts_t2_late[10]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_10_5_carry));
+    wire sys_sample_10_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_6 (
+        .CIN(sys_sample_10_5_carry), .A0(sts_t2_dropped[10]), .B0(sts_t2_jumps[10]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[10]), .B1(sts_t3_echoes[10]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_10_6_carry));
+    wire sys_sample_10_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_7 (
+        .CIN(sys_sample_10_6_carry), .A0(sts_t3_late[10]), .B0(sts_t3_dropped[10]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[10]), .B1(sts_t3_omitted[10]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_10_7_carry));
+    wire sys_sample_10_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_8 (
+        .CIN(sys_sample_10_7_carry), .A0(sts_t4_echoes[10]), .B0(sts_t4_late[10]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[10]), .B1(sts_t4_jumps[10]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_10_8_carry));
+    wire sys_sample_10_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_9 (
+        .CIN(sys_sample_10_8_carry), .A0(sts_t4_omitted[10]), .B0(sts_t5_echoes[10]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[10]), .B1(sts_t5_dropped[10]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_10_9_carry));
+    wire sys_sample_10_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_10 (
+        .CIN(sys_sample_10_9_carry), .A0(sts_t5_jumps[10]), .B0(sts_t5_omitted[10]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[10]), .B1(sts_t6_late[10]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_10_10_carry));
+    wire sys_sample_10_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_11 (
+        .CIN(sys_sample_10_10_carry), .A0(sts_t6_dropped[10]), .B0(sts_t6_jumps[10]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[10]), .B1(sts_t7_echoes[10]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_10_11_carry));
+    wire sys_sample_10_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_12 (
+        .CIN(sys_sample_10_11_carry), .A0(sts_t7_late[10]), .B0(sts_t7_dropped[10]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[10]), .B1(sts_t7_omitted[10]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_10_12_carry));
+    wire sys_sample_10_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_13 (
+        .CIN(sys_sample_10_12_carry), .A0(sts_desc_dropped[10]), .B0(sts_trig_read_hi[10]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[10]), .B1(sts_lag[10]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_10_13_carry));
+    wire sys_sample_10_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_14 (
+        .CIN(sys_sample_10_13_carry), .A0(sts_cap_slips[10]), .B0(sts_cap_releases[10]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[10]), .B1(sts_jumps[10]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_10_14_carry));
+    wire sys_sample_10_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_15 (
+        .CIN(sys_sample_10_14_carry), .A0(sts_snap_le_hi[10]), .B0(sts_trig_last_hi[10]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[10]), .B1(sts_trig_missed[10]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_10_15_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_10_16 (
+        .CIN(sys_sample_10_15_carry), .A0(sts_desc_number[10]), .B0(sts_head[10]), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[10]), .S1(), .COUT());
+    wire sys_sample_11_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_0 (
+        .CIN(1'b0), .A0(sts_words_read[11]), .B0(sts_gap_words[11]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[11]), .B1(sts_drop_full[11]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_11_0_carry));
+    wire sys_sample_11_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_1 (
+        .CIN(sys_sample_11_0_carry), .A0(sts_drop_gap[11]), .B0(sts_drop_late[11]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[11]), .B1(sts_snap_le_lo[11]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_11_1_carry));
+    wire sys_sample_11_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_2 (
+        .CIN(sys_sample_11_1_carry), .A0(sts_snap_count[11]), .B0(sts_trig_last_lo[11]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[11]), .B1(sts_trig_read_lo[11]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_11_2_carry));
+    wire sys_sample_11_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_3 (
+        .CIN(sys_sample_11_2_carry), .A0(sts_t0_echoes[11]), .B0(sts_t0_late[11]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[11]), .B1(sts_t0_jumps[11]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_11_3_carry));
+    wire sys_sample_11_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_4 (
+        .CIN(sys_sample_11_3_carry), .A0(sts_t0_omitted[11]), .B0(sts_t1_echoes[11]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[11]), .B1(sts_t1_dropped[11]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_11_4_carry));
+    wire sys_sample_11_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_5 (
+        .CIN(sys_sample_11_4_carry), .A0(sts_t1_jumps[11]), .B0(sts_t1_omitted[11]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[11]), .B1(sts_t2_late[11]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_11_5_carry));
+    wire sys_sample_11_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_6 (
+        .CIN(sys_sample_11_5_carry), .A0(sts_t2_dropped[11]), .B0(sts_t2_jumps[11]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[11]), .B1(sts_t3_echoes[11]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_11_6_carry));
+    wire sys_sample_11_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_7 (
+        .CIN(sys_sample_11_6_carry), .A0(sts_t3_late[11]), .B0(sts_t3_dropped[11]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[11]), .B1(sts_t3_omitted[11]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_11_7_carry));
+    wire sys_sample_11_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_8 (
+        .CIN(sys_sample_11_7_carry), .A0(sts_t4_echoes[11]), .B0(sts_t4_late[11]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[11]), .B1(sts_t4_jumps[11]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_11_8_carry));
+    wire sys_sample_11_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_9 (
+        .CIN(sys_sample_11_8_carry), .A0(sts_t4_omitted[11]), .B0(sts_t5_echoes[11]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[11]), .B1(sts_t5_dropped[11]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_11_9_carry));
+    wire sys_sample_11_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_10 (
+        .CIN(sys_sample_11_9_carry), .A0(sts_t5_jumps[11]), .B0(sts_t5_omitted[11]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[11]), .B1(sts_t6_late[11]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_11_10_carry));
+    wire sys_sample_11_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_11 (
+        .CIN(sys_sample_11_10_carry), .A0(sts_t6_dropped[11]), .B0(sts_t6_jumps[11]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[11]), .B1(sts_t7_echoes[11]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_11_11_carry));
+    wire sys_sample_11_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_12 (
+        .CIN(sys_sample_11_11_carry), .A0(sts_t7_late[11]), .B0(sts_t7_dropped[11]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[11]), .B1(sts_t7_omitted[11]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_11_12_carry));
+    wire sys_sample_11_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_13 (
+        .CIN(sys_sample_11_12_carry), .A0(sts_desc_dropped[11]), .B0(sts_trig_read_hi[11]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[11]), .B1(sts_lag[11]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_11_13_carry));
+    wire sys_sample_11_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_14 (
+        .CIN(sys_sample_11_13_carry), .A0(sts_cap_slips[11]), .B0(sts_cap_releases[11]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[11]), .B1(sts_jumps[11]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_11_14_carry));
+    wire sys_sample_11_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_15 (
+        .CIN(sys_sample_11_14_carry), .A0(sts_snap_le_hi[11]), .B0(sts_trig_last_hi[11]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[11]), .B1(sts_trig_missed[11]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_11_15_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_11_16 (
+        .CIN(sys_sample_11_15_carry), .A0(sts_desc_number[11]), .B0(sts_head[11]), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[11]), .S1(), .COUT());
+    wire sys_sample_12_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_0 (
+        .CIN(1'b0), .A0(sts_words_read[12]), .B0(sts_gap_words[12]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[12]), .B1(sts_drop_full[12]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_12_0_carry));
+    wire sys_sample_12_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_1 (
+        .CIN(sys_sample_12_0_carry), .A0(sts_drop_gap[12]), .B0(sts_drop_late[12]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[12]), .B1(sts_snap_le_lo[12]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_12_1_carry));
+    wire sys_sample_12_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_2 (
+        .CIN(sys_sample_12_1_carry), .A0(sts_snap_count[12]), .B0(sts_trig_last_lo[12]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[12]), .B1(sts_trig_read_lo[12]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_12_2_carry));
+    wire sys_sample_12_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_3 (
+        .CIN(sys_sample_12_2_carry), .A0(sts_t0_echoes[12]), .B0(sts_t0_late[12]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[12]), .B1(sts_t0_jumps[12]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_12_3_carry));
+    wire sys_sample_12_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_4 (
+        .CIN(sys_sample_12_3_carry), .A0(sts_t0_omitted[12]), .B0(sts_t1_echoes[12]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[12]), .B1(sts_t1_dropped[12]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_12_4_carry));
+    wire sys_sample_12_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_5 (
+        .CIN(sys_sample_12_4_carry), .A0(sts_t1_jumps[12]), .B0(sts_t1_omitted[12]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[12]), .B1(sts_t2_late[12]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_12_5_carry));
+    wire sys_sample_12_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_6 (
+        .CIN(sys_sample_12_5_carry), .A0(sts_t2_dropped[12]), .B0(sts_t2_jumps[12]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[12]), .B1(sts_t3_echoes[12]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_12_6_carry));
+    wire sys_sample_12_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_7 (
+        .CIN(sys_sample_12_6_carry), .A0(sts_t3_late[12]), .B0(sts_t3_dropped[12]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[12]), .B1(sts_t3_omitted[12]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_12_7_carry));
+    wire sys_sample_12_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_8 (
+        .CIN(sys_sample_12_7_carry), .A0(sts_t4_echoes[12]), .B0(sts_t4_late[12]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[12]), .B1(sts_t4_jumps[12]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_12_8_carry));
+    wire sys_sample_12_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_9 (
+        .CIN(sys_sample_12_8_carry), .A0(sts_t4_omitted[12]), .B0(sts_t5_echoes[12]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[12]), .B1(sts_t5_dropped[12]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_12_9_carry));
+    wire sys_sample_12_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_10 (
+        .CIN(sys_sample_12_9_carry), .A0(sts_t5_jumps[12]), .B0(sts_t5_omitted[12]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[12]), .B1(sts_t6_late[12]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_12_10_carry));
+    wire sys_sample_12_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_11 (
+        .CIN(sys_sample_12_10_carry), .A0(sts_t6_dropped[12]), .B0(sts_t6_jumps[12]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[12]), .B1(sts_t7_echoes[12]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_12_11_carry));
+    wire sys_sample_12_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_12 (
+        .CIN(sys_sample_12_11_carry), .A0(sts_t7_late[12]), .B0(sts_t7_dropped[12]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[12]), .B1(sts_t7_omitted[12]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_12_12_carry));
+    wire sys_sample_12_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_13 (
+        .CIN(sys_sample_12_12_carry), .A0(sts_desc_dropped[12]), .B0(sts_trig_read_hi[12]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[12]), .B1(sts_lag[12]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_12_13_carry));
+    wire sys_sample_12_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_14 (
+        .CIN(sys_sample_12_13_carry), .A0(sts_cap_slips[12]), .B0(sts_cap_releases[12]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[12]), .B1(sts_jumps[12]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_12_14_carry));
+    wire sys_sample_12_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_15 (
+        .CIN(sys_sample_12_14_carry), .A0(sts_snap_le_hi[12]), .B0(sts_trig_last_hi[12]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[12]), .B1(sts_trig_missed[12]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_12_15_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_12_16 (
+        .CIN(sys_sample_12_15_carry), .A0(sts_desc_number[12]), .B0(1'b0), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[12]), .S1(), .COUT());
+    wire sys_sample_13_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_0 (
+        .CIN(1'b0), .A0(sts_words_read[13]), .B0(sts_gap_words[13]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[13]), .B1(sts_drop_full[13]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_13_0_carry));
+    wire sys_sample_13_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_1 (
+        .CIN(sys_sample_13_0_carry), .A0(sts_drop_gap[13]), .B0(sts_drop_late[13]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[13]), .B1(sts_snap_le_lo[13]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_13_1_carry));
+    wire sys_sample_13_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_2 (
+        .CIN(sys_sample_13_1_carry), .A0(sts_snap_count[13]), .B0(sts_trig_last_lo[13]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[13]), .B1(sts_trig_read_lo[13]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_13_2_carry));
+    wire sys_sample_13_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_3 (
+        .CIN(sys_sample_13_2_carry), .A0(sts_t0_echoes[13]), .B0(sts_t0_late[13]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[13]), .B1(sts_t0_jumps[13]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_13_3_carry));
+    wire sys_sample_13_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_4 (
+        .CIN(sys_sample_13_3_carry), .A0(sts_t0_omitted[13]), .B0(sts_t1_echoes[13]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[13]), .B1(sts_t1_dropped[13]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_13_4_carry));
+    wire sys_sample_13_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_5 (
+        .CIN(sys_sample_13_4_carry), .A0(sts_t1_jumps[13]), .B0(sts_t1_omitted[13]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[13]), .B1(sts_t2_late[13]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_13_5_carry));
+    wire sys_sample_13_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_6 (
+        .CIN(sys_sample_13_5_carry), .A0(sts_t2_dropped[13]), .B0(sts_t2_jumps[13]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[13]), .B1(sts_t3_echoes[13]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_13_6_carry));
+    wire sys_sample_13_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_7 (
+        .CIN(sys_sample_13_6_carry), .A0(sts_t3_late[13]), .B0(sts_t3_dropped[13]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[13]), .B1(sts_t3_omitted[13]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_13_7_carry));
+    wire sys_sample_13_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_8 (
+        .CIN(sys_sample_13_7_carry), .A0(sts_t4_echoes[13]), .B0(sts_t4_late[13]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[13]), .B1(sts_t4_jumps[13]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_13_8_carry));
+    wire sys_sample_13_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_9 (
+        .CIN(sys_sample_13_8_carry), .A0(sts_t4_omitted[13]), .B0(sts_t5_echoes[13]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[13]), .B1(sts_t5_dropped[13]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_13_9_carry));
+    wire sys_sample_13_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_10 (
+        .CIN(sys_sample_13_9_carry), .A0(sts_t5_jumps[13]), .B0(sts_t5_omitted[13]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[13]), .B1(sts_t6_late[13]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_13_10_carry));
+    wire sys_sample_13_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_11 (
+        .CIN(sys_sample_13_10_carry), .A0(sts_t6_dropped[13]), .B0(sts_t6_jumps[13]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[13]), .B1(sts_t7_echoes[13]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_13_11_carry));
+    wire sys_sample_13_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_12 (
+        .CIN(sys_sample_13_11_carry), .A0(sts_t7_late[13]), .B0(sts_t7_dropped[13]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[13]), .B1(sts_t7_omitted[13]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_13_12_carry));
+    wire sys_sample_13_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_13 (
+        .CIN(sys_sample_13_12_carry), .A0(sts_desc_dropped[13]), .B0(sts_trig_read_hi[13]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[13]), .B1(sts_lag[13]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_13_13_carry));
+    wire sys_sample_13_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_14 (
+        .CIN(sys_sample_13_13_carry), .A0(sts_cap_slips[13]), .B0(sts_cap_releases[13]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[13]), .B1(sts_jumps[13]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_13_14_carry));
+    wire sys_sample_13_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_15 (
+        .CIN(sys_sample_13_14_carry), .A0(sts_snap_le_hi[13]), .B0(sts_trig_last_hi[13]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[13]), .B1(sts_trig_missed[13]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_13_15_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_13_16 (
+        .CIN(sys_sample_13_15_carry), .A0(sts_desc_number[13]), .B0(1'b0), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[13]), .S1(), .COUT());
+    wire sys_sample_14_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_0 (
+        .CIN(1'b0), .A0(sts_words_read[14]), .B0(sts_gap_words[14]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[14]), .B1(sts_drop_full[14]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_14_0_carry));
+    wire sys_sample_14_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_1 (
+        .CIN(sys_sample_14_0_carry), .A0(sts_drop_gap[14]), .B0(sts_drop_late[14]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[14]), .B1(sts_snap_le_lo[14]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_14_1_carry));
+    wire sys_sample_14_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_2 (
+        .CIN(sys_sample_14_1_carry), .A0(sts_snap_count[14]), .B0(sts_trig_last_lo[14]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[14]), .B1(sts_trig_read_lo[14]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_14_2_carry));
+    wire sys_sample_14_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_3 (
+        .CIN(sys_sample_14_2_carry), .A0(sts_t0_echoes[14]), .B0(sts_t0_late[14]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[14]), .B1(sts_t0_jumps[14]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_14_3_carry));
+    wire sys_sample_14_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_4 (
+        .CIN(sys_sample_14_3_carry), .A0(sts_t0_omitted[14]), .B0(sts_t1_echoes[14]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[14]), .B1(sts_t1_dropped[14]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_14_4_carry));
+    wire sys_sample_14_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_5 (
+        .CIN(sys_sample_14_4_carry), .A0(sts_t1_jumps[14]), .B0(sts_t1_omitted[14]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[14]), .B1(sts_t2_late[14]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_14_5_carry));
+    wire sys_sample_14_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_6 (
+        .CIN(sys_sample_14_5_carry), .A0(sts_t2_dropped[14]), .B0(sts_t2_jumps[14]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[14]), .B1(sts_t3_echoes[14]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_14_6_carry));
+    wire sys_sample_14_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_7 (
+        .CIN(sys_sample_14_6_carry), .A0(sts_t3_late[14]), .B0(sts_t3_dropped[14]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[14]), .B1(sts_t3_omitted[14]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_14_7_carry));
+    wire sys_sample_14_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_8 (
+        .CIN(sys_sample_14_7_carry), .A0(sts_t4_echoes[14]), .B0(sts_t4_late[14]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[14]), .B1(sts_t4_jumps[14]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_14_8_carry));
+    wire sys_sample_14_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_9 (
+        .CIN(sys_sample_14_8_carry), .A0(sts_t4_omitted[14]), .B0(sts_t5_echoes[14]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[14]), .B1(sts_t5_dropped[14]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_14_9_carry));
+    wire sys_sample_14_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_10 (
+        .CIN(sys_sample_14_9_carry), .A0(sts_t5_jumps[14]), .B0(sts_t5_omitted[14]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[14]), .B1(sts_t6_late[14]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_14_10_carry));
+    wire sys_sample_14_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_11 (
+        .CIN(sys_sample_14_10_carry), .A0(sts_t6_dropped[14]), .B0(sts_t6_jumps[14]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[14]), .B1(sts_t7_echoes[14]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_14_11_carry));
+    wire sys_sample_14_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_12 (
+        .CIN(sys_sample_14_11_carry), .A0(sts_t7_late[14]), .B0(sts_t7_dropped[14]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[14]), .B1(sts_t7_omitted[14]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_14_12_carry));
+    wire sys_sample_14_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_13 (
+        .CIN(sys_sample_14_12_carry), .A0(sts_desc_dropped[14]), .B0(sts_trig_read_hi[14]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[14]), .B1(sts_lag[14]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_14_13_carry));
+    wire sys_sample_14_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_14 (
+        .CIN(sys_sample_14_13_carry), .A0(sts_cap_slips[14]), .B0(sts_cap_releases[14]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[14]), .B1(sts_jumps[14]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_14_14_carry));
+    wire sys_sample_14_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_15 (
+        .CIN(sys_sample_14_14_carry), .A0(sts_snap_le_hi[14]), .B0(sts_trig_last_hi[14]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[14]), .B1(sts_trig_missed[14]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_14_15_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_14_16 (
+        .CIN(sys_sample_14_15_carry), .A0(sts_desc_number[14]), .B0(1'b0), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[14]), .S1(), .COUT());
+    wire sys_sample_15_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_0 (
+        .CIN(1'b0), .A0(sts_words_read[15]), .B0(sts_gap_words[15]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[15]), .B1(sts_drop_full[15]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_15_0_carry));
+    wire sys_sample_15_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_1 (
+        .CIN(sys_sample_15_0_carry), .A0(sts_drop_gap[15]), .B0(sts_drop_late[15]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[15]), .B1(sts_snap_le_lo[15]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_15_1_carry));
+    wire sys_sample_15_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_2 (
+        .CIN(sys_sample_15_1_carry), .A0(sts_snap_count[15]), .B0(sts_trig_last_lo[15]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[15]), .B1(sts_trig_read_lo[15]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_15_2_carry));
+    wire sys_sample_15_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_3 (
+        .CIN(sys_sample_15_2_carry), .A0(sts_t0_echoes[15]), .B0(sts_t0_late[15]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[15]), .B1(sts_t0_jumps[15]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_15_3_carry));
+    wire sys_sample_15_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_4 (
+        .CIN(sys_sample_15_3_carry), .A0(sts_t0_omitted[15]), .B0(sts_t1_echoes[15]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[15]), .B1(sts_t1_dropped[15]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_15_4_carry));
+    wire sys_sample_15_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_5 (
+        .CIN(sys_sample_15_4_carry), .A0(sts_t1_jumps[15]), .B0(sts_t1_omitted[15]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[15]), .B1(sts_t2_late[15]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_15_5_carry));
+    wire sys_sample_15_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_6 (
+        .CIN(sys_sample_15_5_carry), .A0(sts_t2_dropped[15]), .B0(sts_t2_jumps[15]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[15]), .B1(sts_t3_echoes[15]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_15_6_carry));
+    wire sys_sample_15_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_7 (
+        .CIN(sys_sample_15_6_carry), .A0(sts_t3_late[15]), .B0(sts_t3_dropped[15]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[15]), .B1(sts_t3_omitted[15]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_15_7_carry));
+    wire sys_sample_15_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_8 (
+        .CIN(sys_sample_15_7_carry), .A0(sts_t4_echoes[15]), .B0(sts_t4_late[15]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[15]), .B1(sts_t4_jumps[15]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_15_8_carry));
+    wire sys_sample_15_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_9 (
+        .CIN(sys_sample_15_8_carry), .A0(sts_t4_omitted[15]), .B0(sts_t5_echoes[15]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[15]), .B1(sts_t5_dropped[15]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_15_9_carry));
+    wire sys_sample_15_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_10 (
+        .CIN(sys_sample_15_9_carry), .A0(sts_t5_jumps[15]), .B0(sts_t5_omitted[15]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[15]), .B1(sts_t6_late[15]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_15_10_carry));
+    wire sys_sample_15_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_11 (
+        .CIN(sys_sample_15_10_carry), .A0(sts_t6_dropped[15]), .B0(sts_t6_jumps[15]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[15]), .B1(sts_t7_echoes[15]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_15_11_carry));
+    wire sys_sample_15_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_12 (
+        .CIN(sys_sample_15_11_carry), .A0(sts_t7_late[15]), .B0(sts_t7_dropped[15]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[15]), .B1(sts_t7_omitted[15]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_15_12_carry));
+    wire sys_sample_15_13_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_13 (
+        .CIN(sys_sample_15_12_carry), .A0(sts_desc_dropped[15]), .B0(sts_trig_read_hi[15]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[15]), .B1(sts_lag[15]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(), .COUT(sys_sample_15_13_carry));
+    wire sys_sample_15_14_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_14 (
+        .CIN(sys_sample_15_13_carry), .A0(sts_cap_slips[15]), .B0(sts_cap_releases[15]), .C0(sys_odd), .D0(sys_pair[28]),
+        .A1(sts_tag_errors[15]), .B1(sts_jumps[15]), .C1(sys_odd), .D1(sys_pair[29]),
+        .S0(), .S1(), .COUT(sys_sample_15_14_carry));
+    wire sys_sample_15_15_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_15 (
+        .CIN(sys_sample_15_14_carry), .A0(sts_snap_le_hi[15]), .B0(sts_trig_last_hi[15]), .C0(sys_odd), .D0(sys_pair[30]),
+        .A1(sts_trig_overwritten[15]), .B1(sts_trig_missed[15]), .C1(sys_odd), .D1(sys_pair[31]),
+        .S0(), .S1(), .COUT(sys_sample_15_15_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_15_16 (
+        .CIN(sys_sample_15_15_carry), .A0(sts_desc_number[15]), .B0(1'b0), .C0(sys_odd), .D0(sys_pair[32]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[15]), .S1(), .COUT());
+    wire sys_sample_16_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_16_0 (
+        .CIN(1'b0), .A0(sts_words_read[16]), .B0(sts_gap_words[16]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[16]), .B1(sts_drop_full[16]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_16_0_carry));
+    wire sys_sample_16_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_16_1 (
+        .CIN(sys_sample_16_0_carry), .A0(sts_drop_gap[16]), .B0(sts_drop_late[16]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[16]), .B1(sts_snap_le_lo[16]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_16_1_carry));
+    wire sys_sample_16_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_16_2 (
+        .CIN(sys_sample_16_1_carry), .A0(sts_snap_count[16]), .B0(sts_trig_last_lo[16]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[16]), .B1(sts_trig_read_lo[16]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_16_2_carry));
+    wire sys_sample_16_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_16_3 (
+        .CIN(sys_sample_16_2_carry), .A0(sts_t0_echoes[16]), .B0(sts_t0_late[16]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[16]), .B1(sts_t0_jumps[16]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_16_3_carry));
+    wire sys_sample_16_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_16_4 (
+        .CIN(sys_sample_16_3_carry), .A0(sts_t0_omitted[16]), .B0(sts_t1_echoes[16]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[16]), .B1(sts_t1_dropped[16]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_16_4_carry));
+    wire sys_sample_16_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_16_5 (
+        .CIN(sys_sample_16_4_carry), .A0(sts_t1_jumps[16]), .B0(sts_t1_omitted[16]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[16]), .B1(sts_t2_late[16]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_16_5_carry));
+    wire sys_sample_16_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_16_6 (
+        .CIN(sys_sample_16_5_carry), .A0(sts_t2_dropped[16]), .B0(sts_t2_jumps[16]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[16]), .B1(sts_t3_echoes[16]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_16_6_carry));
+    wire sys_sample_16_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_16_7 (
+        .CIN(sys_sample_16_6_carry), .A0(sts_t3_late[16]), .B0(sts_t3_dropped[16]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[16]), .B1(sts_t3_omitted[16]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_16_7_carry));
+    wire sys_sample_16_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_16_8 (
+        .CIN(sys_sample_16_7_carry), .A0(sts_t4_echoes[16]), .B0(sts_t4_late[16]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[16]), .B1(sts_t4_jumps[16]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_16_8_carry));
+    wire sys_sample_16_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_16_9 (
+        .CIN(sys_sample_16_8_carry), .A0(sts_t4_omitted[16]), .B0(sts_t5_echoes[16]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[16]), .B1(sts_t5_dropped[16]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_16_9_carry));
+    wire sys_sample_16_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_16_10 (
+        .CIN(sys_sample_16_9_carry), .A0(sts_t5_jumps[16]), .B0(sts_t5_omitted[16]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[16]), .B1(sts_t6_late[16]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_16_10_carry));
+    wire sys_sample_16_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_16_11 (
+        .CIN(sys_sample_16_10_carry), .A0(sts_t6_dropped[16]), .B0(sts_t6_jumps[16]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[16]), .B1(sts_t7_echoes[16]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_16_11_carry));
+    wire sys_sample_16_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_16_12 (
+        .CIN(sys_sample_16_11_carry), .A0(sts_t7_late[16]), .B0(sts_t7_dropped[16]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[16]), .B1(sts_t7_omitted[16]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_16_12_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_16_13 (
+        .CIN(sys_sample_16_12_carry), .A0(sts_desc_dropped[16]), .B0(sts_trig_read_hi[16]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[16]), .B1(sts_lag[16]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(sys_sample[16]), .COUT());
+    wire sys_sample_17_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_17_0 (
+        .CIN(1'b0), .A0(sts_words_read[17]), .B0(sts_gap_words[17]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[17]), .B1(sts_drop_full[17]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_17_0_carry));
+    wire sys_sample_17_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_17_1 (
+        .CIN(sys_sample_17_0_carry), .A0(sts_drop_gap[17]), .B0(sts_drop_late[17]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[17]), .B1(sts_snap_le_lo[17]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_17_1_carry));
+    wire sys_sample_17_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_17_2 (
+        .CIN(sys_sample_17_1_carry), .A0(sts_snap_count[17]), .B0(sts_trig_last_lo[17]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[17]), .B1(sts_trig_read_lo[17]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_17_2_carry));
+    wire sys_sample_17_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_17_3 (
+        .CIN(sys_sample_17_2_carry), .A0(sts_t0_echoes[17]), .B0(sts_t0_late[17]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[17]), .B1(sts_t0_jumps[17]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_17_3_carry));
+    wire sys_sample_17_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_17_4 (
+        .CIN(sys_sample_17_3_carry), .A0(sts_t0_omitted[17]), .B0(sts_t1_echoes[17]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[17]), .B1(sts_t1_dropped[17]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_17_4_carry));
+    wire sys_sample_17_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_17_5 (
+        .CIN(sys_sample_17_4_carry), .A0(sts_t1_jumps[17]), .B0(sts_t1_omitted[17]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[17]), .B1(sts_t2_late[17]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_17_5_carry));
+    wire sys_sample_17_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_17_6 (
+        .CIN(sys_sample_17_5_carry), .A0(sts_t2_dropped[17]), .B0(sts_t2_jumps[17]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[17]), .B1(sts_t3_echoes[17]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_17_6_carry));
+    wire sys_sample_17_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_17_7 (
+        .CIN(sys_sample_17_6_carry), .A0(sts_t3_late[17]), .B0(sts_t3_dropped[17]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[17]), .B1(sts_t3_omitted[17]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_17_7_carry));
+    wire sys_sample_17_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_17_8 (
+        .CIN(sys_sample_17_7_carry), .A0(sts_t4_echoes[17]), .B0(sts_t4_late[17]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[17]), .B1(sts_t4_jumps[17]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_17_8_carry));
+    wire sys_sample_17_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_17_9 (
+        .CIN(sys_sample_17_8_carry), .A0(sts_t4_omitted[17]), .B0(sts_t5_echoes[17]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[17]), .B1(sts_t5_dropped[17]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_17_9_carry));
+    wire sys_sample_17_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_17_10 (
+        .CIN(sys_sample_17_9_carry), .A0(sts_t5_jumps[17]), .B0(sts_t5_omitted[17]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[17]), .B1(sts_t6_late[17]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_17_10_carry));
+    wire sys_sample_17_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_17_11 (
+        .CIN(sys_sample_17_10_carry), .A0(sts_t6_dropped[17]), .B0(sts_t6_jumps[17]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[17]), .B1(sts_t7_echoes[17]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_17_11_carry));
+    wire sys_sample_17_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_17_12 (
+        .CIN(sys_sample_17_11_carry), .A0(sts_t7_late[17]), .B0(sts_t7_dropped[17]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[17]), .B1(sts_t7_omitted[17]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_17_12_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_17_13 (
+        .CIN(sys_sample_17_12_carry), .A0(sts_desc_dropped[17]), .B0(sts_trig_read_hi[17]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[17]), .B1(sts_lag[17]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(sys_sample[17]), .COUT());
+    wire sys_sample_18_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_18_0 (
+        .CIN(1'b0), .A0(sts_words_read[18]), .B0(sts_gap_words[18]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[18]), .B1(sts_drop_full[18]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_18_0_carry));
+    wire sys_sample_18_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_18_1 (
+        .CIN(sys_sample_18_0_carry), .A0(sts_drop_gap[18]), .B0(sts_drop_late[18]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[18]), .B1(sts_snap_le_lo[18]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_18_1_carry));
+    wire sys_sample_18_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_18_2 (
+        .CIN(sys_sample_18_1_carry), .A0(sts_snap_count[18]), .B0(sts_trig_last_lo[18]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[18]), .B1(sts_trig_read_lo[18]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_18_2_carry));
+    wire sys_sample_18_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_18_3 (
+        .CIN(sys_sample_18_2_carry), .A0(sts_t0_echoes[18]), .B0(sts_t0_late[18]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[18]), .B1(sts_t0_jumps[18]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_18_3_carry));
+    wire sys_sample_18_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_18_4 (
+        .CIN(sys_sample_18_3_carry), .A0(sts_t0_omitted[18]), .B0(sts_t1_echoes[18]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[18]), .B1(sts_t1_dropped[18]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_18_4_carry));
+    wire sys_sample_18_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_18_5 (
+        .CIN(sys_sample_18_4_carry), .A0(sts_t1_jumps[18]), .B0(sts_t1_omitted[18]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[18]), .B1(sts_t2_late[18]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_18_5_carry));
+    wire sys_sample_18_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_18_6 (
+        .CIN(sys_sample_18_5_carry), .A0(sts_t2_dropped[18]), .B0(sts_t2_jumps[18]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[18]), .B1(sts_t3_echoes[18]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_18_6_carry));
+    wire sys_sample_18_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_18_7 (
+        .CIN(sys_sample_18_6_carry), .A0(sts_t3_late[18]), .B0(sts_t3_dropped[18]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[18]), .B1(sts_t3_omitted[18]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_18_7_carry));
+    wire sys_sample_18_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_18_8 (
+        .CIN(sys_sample_18_7_carry), .A0(sts_t4_echoes[18]), .B0(sts_t4_late[18]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[18]), .B1(sts_t4_jumps[18]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_18_8_carry));
+    wire sys_sample_18_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_18_9 (
+        .CIN(sys_sample_18_8_carry), .A0(sts_t4_omitted[18]), .B0(sts_t5_echoes[18]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[18]), .B1(sts_t5_dropped[18]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_18_9_carry));
+    wire sys_sample_18_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_18_10 (
+        .CIN(sys_sample_18_9_carry), .A0(sts_t5_jumps[18]), .B0(sts_t5_omitted[18]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[18]), .B1(sts_t6_late[18]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_18_10_carry));
+    wire sys_sample_18_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_18_11 (
+        .CIN(sys_sample_18_10_carry), .A0(sts_t6_dropped[18]), .B0(sts_t6_jumps[18]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[18]), .B1(sts_t7_echoes[18]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_18_11_carry));
+    wire sys_sample_18_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_18_12 (
+        .CIN(sys_sample_18_11_carry), .A0(sts_t7_late[18]), .B0(sts_t7_dropped[18]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[18]), .B1(sts_t7_omitted[18]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_18_12_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_18_13 (
+        .CIN(sys_sample_18_12_carry), .A0(sts_desc_dropped[18]), .B0(sts_trig_read_hi[18]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[18]), .B1(sts_lag[18]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(sys_sample[18]), .COUT());
+    wire sys_sample_19_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_19_0 (
+        .CIN(1'b0), .A0(sts_words_read[19]), .B0(sts_gap_words[19]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[19]), .B1(sts_drop_full[19]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_19_0_carry));
+    wire sys_sample_19_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_19_1 (
+        .CIN(sys_sample_19_0_carry), .A0(sts_drop_gap[19]), .B0(sts_drop_late[19]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[19]), .B1(sts_snap_le_lo[19]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_19_1_carry));
+    wire sys_sample_19_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_19_2 (
+        .CIN(sys_sample_19_1_carry), .A0(sts_snap_count[19]), .B0(sts_trig_last_lo[19]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[19]), .B1(sts_trig_read_lo[19]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_19_2_carry));
+    wire sys_sample_19_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_19_3 (
+        .CIN(sys_sample_19_2_carry), .A0(sts_t0_echoes[19]), .B0(sts_t0_late[19]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[19]), .B1(sts_t0_jumps[19]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_19_3_carry));
+    wire sys_sample_19_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_19_4 (
+        .CIN(sys_sample_19_3_carry), .A0(sts_t0_omitted[19]), .B0(sts_t1_echoes[19]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[19]), .B1(sts_t1_dropped[19]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_19_4_carry));
+    wire sys_sample_19_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_19_5 (
+        .CIN(sys_sample_19_4_carry), .A0(sts_t1_jumps[19]), .B0(sts_t1_omitted[19]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[19]), .B1(sts_t2_late[19]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_19_5_carry));
+    wire sys_sample_19_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_19_6 (
+        .CIN(sys_sample_19_5_carry), .A0(sts_t2_dropped[19]), .B0(sts_t2_jumps[19]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[19]), .B1(sts_t3_echoes[19]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_19_6_carry));
+    wire sys_sample_19_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_19_7 (
+        .CIN(sys_sample_19_6_carry), .A0(sts_t3_late[19]), .B0(sts_t3_dropped[19]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[19]), .B1(sts_t3_omitted[19]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_19_7_carry));
+    wire sys_sample_19_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_19_8 (
+        .CIN(sys_sample_19_7_carry), .A0(sts_t4_echoes[19]), .B0(sts_t4_late[19]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[19]), .B1(sts_t4_jumps[19]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_19_8_carry));
+    wire sys_sample_19_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_19_9 (
+        .CIN(sys_sample_19_8_carry), .A0(sts_t4_omitted[19]), .B0(sts_t5_echoes[19]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[19]), .B1(sts_t5_dropped[19]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_19_9_carry));
+    wire sys_sample_19_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_19_10 (
+        .CIN(sys_sample_19_9_carry), .A0(sts_t5_jumps[19]), .B0(sts_t5_omitted[19]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[19]), .B1(sts_t6_late[19]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_19_10_carry));
+    wire sys_sample_19_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_19_11 (
+        .CIN(sys_sample_19_10_carry), .A0(sts_t6_dropped[19]), .B0(sts_t6_jumps[19]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[19]), .B1(sts_t7_echoes[19]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_19_11_carry));
+    wire sys_sample_19_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_19_12 (
+        .CIN(sys_sample_19_11_carry), .A0(sts_t7_late[19]), .B0(sts_t7_dropped[19]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[19]), .B1(sts_t7_omitted[19]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_19_12_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_19_13 (
+        .CIN(sys_sample_19_12_carry), .A0(sts_desc_dropped[19]), .B0(sts_trig_read_hi[19]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[19]), .B1(sts_lag[19]), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(sys_sample[19]), .COUT());
+    wire sys_sample_20_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_20_0 (
+        .CIN(1'b0), .A0(sts_words_read[20]), .B0(sts_gap_words[20]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[20]), .B1(sts_drop_full[20]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_20_0_carry));
+    wire sys_sample_20_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_20_1 (
+        .CIN(sys_sample_20_0_carry), .A0(sts_drop_gap[20]), .B0(sts_drop_late[20]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[20]), .B1(sts_snap_le_lo[20]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_20_1_carry));
+    wire sys_sample_20_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_20_2 (
+        .CIN(sys_sample_20_1_carry), .A0(sts_snap_count[20]), .B0(sts_trig_last_lo[20]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[20]), .B1(sts_trig_read_lo[20]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_20_2_carry));
+    wire sys_sample_20_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_20_3 (
+        .CIN(sys_sample_20_2_carry), .A0(sts_t0_echoes[20]), .B0(sts_t0_late[20]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[20]), .B1(sts_t0_jumps[20]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_20_3_carry));
+    wire sys_sample_20_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_20_4 (
+        .CIN(sys_sample_20_3_carry), .A0(sts_t0_omitted[20]), .B0(sts_t1_echoes[20]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[20]), .B1(sts_t1_dropped[20]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_20_4_carry));
+    wire sys_sample_20_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_20_5 (
+        .CIN(sys_sample_20_4_carry), .A0(sts_t1_jumps[20]), .B0(sts_t1_omitted[20]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[20]), .B1(sts_t2_late[20]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_20_5_carry));
+    wire sys_sample_20_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_20_6 (
+        .CIN(sys_sample_20_5_carry), .A0(sts_t2_dropped[20]), .B0(sts_t2_jumps[20]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[20]), .B1(sts_t3_echoes[20]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_20_6_carry));
+    wire sys_sample_20_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_20_7 (
+        .CIN(sys_sample_20_6_carry), .A0(sts_t3_late[20]), .B0(sts_t3_dropped[20]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[20]), .B1(sts_t3_omitted[20]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_20_7_carry));
+    wire sys_sample_20_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_20_8 (
+        .CIN(sys_sample_20_7_carry), .A0(sts_t4_echoes[20]), .B0(sts_t4_late[20]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[20]), .B1(sts_t4_jumps[20]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_20_8_carry));
+    wire sys_sample_20_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_20_9 (
+        .CIN(sys_sample_20_8_carry), .A0(sts_t4_omitted[20]), .B0(sts_t5_echoes[20]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[20]), .B1(sts_t5_dropped[20]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_20_9_carry));
+    wire sys_sample_20_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_20_10 (
+        .CIN(sys_sample_20_9_carry), .A0(sts_t5_jumps[20]), .B0(sts_t5_omitted[20]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[20]), .B1(sts_t6_late[20]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_20_10_carry));
+    wire sys_sample_20_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_20_11 (
+        .CIN(sys_sample_20_10_carry), .A0(sts_t6_dropped[20]), .B0(sts_t6_jumps[20]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[20]), .B1(sts_t7_echoes[20]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_20_11_carry));
+    wire sys_sample_20_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_20_12 (
+        .CIN(sys_sample_20_11_carry), .A0(sts_t7_late[20]), .B0(sts_t7_dropped[20]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[20]), .B1(sts_t7_omitted[20]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_20_12_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_20_13 (
+        .CIN(sys_sample_20_12_carry), .A0(sts_desc_dropped[20]), .B0(sts_trig_read_hi[20]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[20]), .B1(1'b0), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(sys_sample[20]), .COUT());
+    wire sys_sample_21_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_21_0 (
+        .CIN(1'b0), .A0(sts_words_read[21]), .B0(sts_gap_words[21]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[21]), .B1(sts_drop_full[21]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_21_0_carry));
+    wire sys_sample_21_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_21_1 (
+        .CIN(sys_sample_21_0_carry), .A0(sts_drop_gap[21]), .B0(sts_drop_late[21]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[21]), .B1(sts_snap_le_lo[21]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_21_1_carry));
+    wire sys_sample_21_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_21_2 (
+        .CIN(sys_sample_21_1_carry), .A0(sts_snap_count[21]), .B0(sts_trig_last_lo[21]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[21]), .B1(sts_trig_read_lo[21]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_21_2_carry));
+    wire sys_sample_21_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_21_3 (
+        .CIN(sys_sample_21_2_carry), .A0(sts_t0_echoes[21]), .B0(sts_t0_late[21]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[21]), .B1(sts_t0_jumps[21]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_21_3_carry));
+    wire sys_sample_21_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_21_4 (
+        .CIN(sys_sample_21_3_carry), .A0(sts_t0_omitted[21]), .B0(sts_t1_echoes[21]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[21]), .B1(sts_t1_dropped[21]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_21_4_carry));
+    wire sys_sample_21_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_21_5 (
+        .CIN(sys_sample_21_4_carry), .A0(sts_t1_jumps[21]), .B0(sts_t1_omitted[21]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[21]), .B1(sts_t2_late[21]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_21_5_carry));
+    wire sys_sample_21_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_21_6 (
+        .CIN(sys_sample_21_5_carry), .A0(sts_t2_dropped[21]), .B0(sts_t2_jumps[21]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[21]), .B1(sts_t3_echoes[21]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_21_6_carry));
+    wire sys_sample_21_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_21_7 (
+        .CIN(sys_sample_21_6_carry), .A0(sts_t3_late[21]), .B0(sts_t3_dropped[21]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[21]), .B1(sts_t3_omitted[21]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_21_7_carry));
+    wire sys_sample_21_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_21_8 (
+        .CIN(sys_sample_21_7_carry), .A0(sts_t4_echoes[21]), .B0(sts_t4_late[21]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[21]), .B1(sts_t4_jumps[21]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_21_8_carry));
+    wire sys_sample_21_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_21_9 (
+        .CIN(sys_sample_21_8_carry), .A0(sts_t4_omitted[21]), .B0(sts_t5_echoes[21]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[21]), .B1(sts_t5_dropped[21]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_21_9_carry));
+    wire sys_sample_21_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_21_10 (
+        .CIN(sys_sample_21_9_carry), .A0(sts_t5_jumps[21]), .B0(sts_t5_omitted[21]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[21]), .B1(sts_t6_late[21]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_21_10_carry));
+    wire sys_sample_21_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_21_11 (
+        .CIN(sys_sample_21_10_carry), .A0(sts_t6_dropped[21]), .B0(sts_t6_jumps[21]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[21]), .B1(sts_t7_echoes[21]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_21_11_carry));
+    wire sys_sample_21_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_21_12 (
+        .CIN(sys_sample_21_11_carry), .A0(sts_t7_late[21]), .B0(sts_t7_dropped[21]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[21]), .B1(sts_t7_omitted[21]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_21_12_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_21_13 (
+        .CIN(sys_sample_21_12_carry), .A0(sts_desc_dropped[21]), .B0(sts_trig_read_hi[21]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[21]), .B1(1'b0), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(sys_sample[21]), .COUT());
+    wire sys_sample_22_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_22_0 (
+        .CIN(1'b0), .A0(sts_words_read[22]), .B0(sts_gap_words[22]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[22]), .B1(sts_drop_full[22]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_22_0_carry));
+    wire sys_sample_22_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_22_1 (
+        .CIN(sys_sample_22_0_carry), .A0(sts_drop_gap[22]), .B0(sts_drop_late[22]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[22]), .B1(sts_snap_le_lo[22]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_22_1_carry));
+    wire sys_sample_22_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_22_2 (
+        .CIN(sys_sample_22_1_carry), .A0(sts_snap_count[22]), .B0(sts_trig_last_lo[22]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[22]), .B1(sts_trig_read_lo[22]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_22_2_carry));
+    wire sys_sample_22_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_22_3 (
+        .CIN(sys_sample_22_2_carry), .A0(sts_t0_echoes[22]), .B0(sts_t0_late[22]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[22]), .B1(sts_t0_jumps[22]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_22_3_carry));
+    wire sys_sample_22_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_22_4 (
+        .CIN(sys_sample_22_3_carry), .A0(sts_t0_omitted[22]), .B0(sts_t1_echoes[22]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[22]), .B1(sts_t1_dropped[22]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_22_4_carry));
+    wire sys_sample_22_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_22_5 (
+        .CIN(sys_sample_22_4_carry), .A0(sts_t1_jumps[22]), .B0(sts_t1_omitted[22]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[22]), .B1(sts_t2_late[22]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_22_5_carry));
+    wire sys_sample_22_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_22_6 (
+        .CIN(sys_sample_22_5_carry), .A0(sts_t2_dropped[22]), .B0(sts_t2_jumps[22]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[22]), .B1(sts_t3_echoes[22]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_22_6_carry));
+    wire sys_sample_22_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_22_7 (
+        .CIN(sys_sample_22_6_carry), .A0(sts_t3_late[22]), .B0(sts_t3_dropped[22]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[22]), .B1(sts_t3_omitted[22]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_22_7_carry));
+    wire sys_sample_22_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_22_8 (
+        .CIN(sys_sample_22_7_carry), .A0(sts_t4_echoes[22]), .B0(sts_t4_late[22]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[22]), .B1(sts_t4_jumps[22]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_22_8_carry));
+    wire sys_sample_22_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_22_9 (
+        .CIN(sys_sample_22_8_carry), .A0(sts_t4_omitted[22]), .B0(sts_t5_echoes[22]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[22]), .B1(sts_t5_dropped[22]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_22_9_carry));
+    wire sys_sample_22_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_22_10 (
+        .CIN(sys_sample_22_9_carry), .A0(sts_t5_jumps[22]), .B0(sts_t5_omitted[22]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[22]), .B1(sts_t6_late[22]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_22_10_carry));
+    wire sys_sample_22_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_22_11 (
+        .CIN(sys_sample_22_10_carry), .A0(sts_t6_dropped[22]), .B0(sts_t6_jumps[22]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[22]), .B1(sts_t7_echoes[22]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_22_11_carry));
+    wire sys_sample_22_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_22_12 (
+        .CIN(sys_sample_22_11_carry), .A0(sts_t7_late[22]), .B0(sts_t7_dropped[22]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[22]), .B1(sts_t7_omitted[22]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_22_12_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_22_13 (
+        .CIN(sys_sample_22_12_carry), .A0(sts_desc_dropped[22]), .B0(sts_trig_read_hi[22]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[22]), .B1(1'b0), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(sys_sample[22]), .COUT());
+    wire sys_sample_23_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_23_0 (
+        .CIN(1'b0), .A0(sts_words_read[23]), .B0(sts_gap_words[23]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[23]), .B1(sts_drop_full[23]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_23_0_carry));
+    wire sys_sample_23_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_23_1 (
+        .CIN(sys_sample_23_0_carry), .A0(sts_drop_gap[23]), .B0(sts_drop_late[23]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[23]), .B1(sts_snap_le_lo[23]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_23_1_carry));
+    wire sys_sample_23_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_23_2 (
+        .CIN(sys_sample_23_1_carry), .A0(sts_snap_count[23]), .B0(sts_trig_last_lo[23]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[23]), .B1(sts_trig_read_lo[23]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_23_2_carry));
+    wire sys_sample_23_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_23_3 (
+        .CIN(sys_sample_23_2_carry), .A0(sts_t0_echoes[23]), .B0(sts_t0_late[23]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[23]), .B1(sts_t0_jumps[23]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_23_3_carry));
+    wire sys_sample_23_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_23_4 (
+        .CIN(sys_sample_23_3_carry), .A0(sts_t0_omitted[23]), .B0(sts_t1_echoes[23]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[23]), .B1(sts_t1_dropped[23]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_23_4_carry));
+    wire sys_sample_23_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_23_5 (
+        .CIN(sys_sample_23_4_carry), .A0(sts_t1_jumps[23]), .B0(sts_t1_omitted[23]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[23]), .B1(sts_t2_late[23]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_23_5_carry));
+    wire sys_sample_23_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_23_6 (
+        .CIN(sys_sample_23_5_carry), .A0(sts_t2_dropped[23]), .B0(sts_t2_jumps[23]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[23]), .B1(sts_t3_echoes[23]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_23_6_carry));
+    wire sys_sample_23_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_23_7 (
+        .CIN(sys_sample_23_6_carry), .A0(sts_t3_late[23]), .B0(sts_t3_dropped[23]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[23]), .B1(sts_t3_omitted[23]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_23_7_carry));
+    wire sys_sample_23_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_23_8 (
+        .CIN(sys_sample_23_7_carry), .A0(sts_t4_echoes[23]), .B0(sts_t4_late[23]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[23]), .B1(sts_t4_jumps[23]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_23_8_carry));
+    wire sys_sample_23_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_23_9 (
+        .CIN(sys_sample_23_8_carry), .A0(sts_t4_omitted[23]), .B0(sts_t5_echoes[23]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[23]), .B1(sts_t5_dropped[23]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_23_9_carry));
+    wire sys_sample_23_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_23_10 (
+        .CIN(sys_sample_23_9_carry), .A0(sts_t5_jumps[23]), .B0(sts_t5_omitted[23]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[23]), .B1(sts_t6_late[23]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_23_10_carry));
+    wire sys_sample_23_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_23_11 (
+        .CIN(sys_sample_23_10_carry), .A0(sts_t6_dropped[23]), .B0(sts_t6_jumps[23]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[23]), .B1(sts_t7_echoes[23]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_23_11_carry));
+    wire sys_sample_23_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_23_12 (
+        .CIN(sys_sample_23_11_carry), .A0(sts_t7_late[23]), .B0(sts_t7_dropped[23]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[23]), .B1(sts_t7_omitted[23]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_23_12_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_23_13 (
+        .CIN(sys_sample_23_12_carry), .A0(sts_desc_dropped[23]), .B0(sts_trig_read_hi[23]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(sts_snap_state[23]), .B1(1'b0), .C1(sys_odd), .D1(sys_pair[27]),
+        .S0(), .S1(sys_sample[23]), .COUT());
+    wire sys_sample_24_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_24_0 (
+        .CIN(1'b0), .A0(sts_words_read[24]), .B0(sts_gap_words[24]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[24]), .B1(sts_drop_full[24]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_24_0_carry));
+    wire sys_sample_24_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_24_1 (
+        .CIN(sys_sample_24_0_carry), .A0(sts_drop_gap[24]), .B0(sts_drop_late[24]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[24]), .B1(sts_snap_le_lo[24]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_24_1_carry));
+    wire sys_sample_24_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_24_2 (
+        .CIN(sys_sample_24_1_carry), .A0(sts_snap_count[24]), .B0(sts_trig_last_lo[24]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[24]), .B1(sts_trig_read_lo[24]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_24_2_carry));
+    wire sys_sample_24_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_24_3 (
+        .CIN(sys_sample_24_2_carry), .A0(sts_t0_echoes[24]), .B0(sts_t0_late[24]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[24]), .B1(sts_t0_jumps[24]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_24_3_carry));
+    wire sys_sample_24_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_24_4 (
+        .CIN(sys_sample_24_3_carry), .A0(sts_t0_omitted[24]), .B0(sts_t1_echoes[24]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[24]), .B1(sts_t1_dropped[24]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_24_4_carry));
+    wire sys_sample_24_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_24_5 (
+        .CIN(sys_sample_24_4_carry), .A0(sts_t1_jumps[24]), .B0(sts_t1_omitted[24]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[24]), .B1(sts_t2_late[24]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_24_5_carry));
+    wire sys_sample_24_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_24_6 (
+        .CIN(sys_sample_24_5_carry), .A0(sts_t2_dropped[24]), .B0(sts_t2_jumps[24]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[24]), .B1(sts_t3_echoes[24]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_24_6_carry));
+    wire sys_sample_24_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_24_7 (
+        .CIN(sys_sample_24_6_carry), .A0(sts_t3_late[24]), .B0(sts_t3_dropped[24]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[24]), .B1(sts_t3_omitted[24]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_24_7_carry));
+    wire sys_sample_24_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_24_8 (
+        .CIN(sys_sample_24_7_carry), .A0(sts_t4_echoes[24]), .B0(sts_t4_late[24]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[24]), .B1(sts_t4_jumps[24]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_24_8_carry));
+    wire sys_sample_24_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_24_9 (
+        .CIN(sys_sample_24_8_carry), .A0(sts_t4_omitted[24]), .B0(sts_t5_echoes[24]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[24]), .B1(sts_t5_dropped[24]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_24_9_carry));
+    wire sys_sample_24_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_24_10 (
+        .CIN(sys_sample_24_9_carry), .A0(sts_t5_jumps[24]), .B0(sts_t5_omitted[24]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[24]), .B1(sts_t6_late[24]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_24_10_carry));
+    wire sys_sample_24_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_24_11 (
+        .CIN(sys_sample_24_10_carry), .A0(sts_t6_dropped[24]), .B0(sts_t6_jumps[24]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[24]), .B1(sts_t7_echoes[24]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_24_11_carry));
+    wire sys_sample_24_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_24_12 (
+        .CIN(sys_sample_24_11_carry), .A0(sts_t7_late[24]), .B0(sts_t7_dropped[24]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[24]), .B1(sts_t7_omitted[24]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_24_12_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_24_13 (
+        .CIN(sys_sample_24_12_carry), .A0(sts_desc_dropped[24]), .B0(sts_trig_read_hi[24]), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[24]), .S1(), .COUT());
+    wire sys_sample_25_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_25_0 (
+        .CIN(1'b0), .A0(sts_words_read[25]), .B0(sts_gap_words[25]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[25]), .B1(sts_drop_full[25]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_25_0_carry));
+    wire sys_sample_25_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_25_1 (
+        .CIN(sys_sample_25_0_carry), .A0(sts_drop_gap[25]), .B0(sts_drop_late[25]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[25]), .B1(sts_snap_le_lo[25]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_25_1_carry));
+    wire sys_sample_25_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_25_2 (
+        .CIN(sys_sample_25_1_carry), .A0(sts_snap_count[25]), .B0(sts_trig_last_lo[25]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[25]), .B1(sts_trig_read_lo[25]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_25_2_carry));
+    wire sys_sample_25_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_25_3 (
+        .CIN(sys_sample_25_2_carry), .A0(sts_t0_echoes[25]), .B0(sts_t0_late[25]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[25]), .B1(sts_t0_jumps[25]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_25_3_carry));
+    wire sys_sample_25_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_25_4 (
+        .CIN(sys_sample_25_3_carry), .A0(sts_t0_omitted[25]), .B0(sts_t1_echoes[25]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[25]), .B1(sts_t1_dropped[25]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_25_4_carry));
+    wire sys_sample_25_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_25_5 (
+        .CIN(sys_sample_25_4_carry), .A0(sts_t1_jumps[25]), .B0(sts_t1_omitted[25]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[25]), .B1(sts_t2_late[25]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_25_5_carry));
+    wire sys_sample_25_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_25_6 (
+        .CIN(sys_sample_25_5_carry), .A0(sts_t2_dropped[25]), .B0(sts_t2_jumps[25]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[25]), .B1(sts_t3_echoes[25]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_25_6_carry));
+    wire sys_sample_25_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_25_7 (
+        .CIN(sys_sample_25_6_carry), .A0(sts_t3_late[25]), .B0(sts_t3_dropped[25]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[25]), .B1(sts_t3_omitted[25]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_25_7_carry));
+    wire sys_sample_25_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_25_8 (
+        .CIN(sys_sample_25_7_carry), .A0(sts_t4_echoes[25]), .B0(sts_t4_late[25]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[25]), .B1(sts_t4_jumps[25]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_25_8_carry));
+    wire sys_sample_25_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_25_9 (
+        .CIN(sys_sample_25_8_carry), .A0(sts_t4_omitted[25]), .B0(sts_t5_echoes[25]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[25]), .B1(sts_t5_dropped[25]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_25_9_carry));
+    wire sys_sample_25_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_25_10 (
+        .CIN(sys_sample_25_9_carry), .A0(sts_t5_jumps[25]), .B0(sts_t5_omitted[25]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[25]), .B1(sts_t6_late[25]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_25_10_carry));
+    wire sys_sample_25_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_25_11 (
+        .CIN(sys_sample_25_10_carry), .A0(sts_t6_dropped[25]), .B0(sts_t6_jumps[25]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[25]), .B1(sts_t7_echoes[25]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_25_11_carry));
+    wire sys_sample_25_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_25_12 (
+        .CIN(sys_sample_25_11_carry), .A0(sts_t7_late[25]), .B0(sts_t7_dropped[25]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[25]), .B1(sts_t7_omitted[25]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_25_12_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_25_13 (
+        .CIN(sys_sample_25_12_carry), .A0(sts_desc_dropped[25]), .B0(1'b0), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[25]), .S1(), .COUT());
+    wire sys_sample_26_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_26_0 (
+        .CIN(1'b0), .A0(sts_words_read[26]), .B0(sts_gap_words[26]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[26]), .B1(sts_drop_full[26]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_26_0_carry));
+    wire sys_sample_26_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_26_1 (
+        .CIN(sys_sample_26_0_carry), .A0(sts_drop_gap[26]), .B0(sts_drop_late[26]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[26]), .B1(sts_snap_le_lo[26]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_26_1_carry));
+    wire sys_sample_26_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_26_2 (
+        .CIN(sys_sample_26_1_carry), .A0(sts_snap_count[26]), .B0(sts_trig_last_lo[26]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[26]), .B1(sts_trig_read_lo[26]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_26_2_carry));
+    wire sys_sample_26_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_26_3 (
+        .CIN(sys_sample_26_2_carry), .A0(sts_t0_echoes[26]), .B0(sts_t0_late[26]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[26]), .B1(sts_t0_jumps[26]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_26_3_carry));
+    wire sys_sample_26_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_26_4 (
+        .CIN(sys_sample_26_3_carry), .A0(sts_t0_omitted[26]), .B0(sts_t1_echoes[26]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[26]), .B1(sts_t1_dropped[26]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_26_4_carry));
+    wire sys_sample_26_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_26_5 (
+        .CIN(sys_sample_26_4_carry), .A0(sts_t1_jumps[26]), .B0(sts_t1_omitted[26]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[26]), .B1(sts_t2_late[26]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_26_5_carry));
+    wire sys_sample_26_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_26_6 (
+        .CIN(sys_sample_26_5_carry), .A0(sts_t2_dropped[26]), .B0(sts_t2_jumps[26]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[26]), .B1(sts_t3_echoes[26]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_26_6_carry));
+    wire sys_sample_26_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_26_7 (
+        .CIN(sys_sample_26_6_carry), .A0(sts_t3_late[26]), .B0(sts_t3_dropped[26]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[26]), .B1(sts_t3_omitted[26]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_26_7_carry));
+    wire sys_sample_26_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_26_8 (
+        .CIN(sys_sample_26_7_carry), .A0(sts_t4_echoes[26]), .B0(sts_t4_late[26]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[26]), .B1(sts_t4_jumps[26]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_26_8_carry));
+    wire sys_sample_26_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_26_9 (
+        .CIN(sys_sample_26_8_carry), .A0(sts_t4_omitted[26]), .B0(sts_t5_echoes[26]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[26]), .B1(sts_t5_dropped[26]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_26_9_carry));
+    wire sys_sample_26_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_26_10 (
+        .CIN(sys_sample_26_9_carry), .A0(sts_t5_jumps[26]), .B0(sts_t5_omitted[26]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[26]), .B1(sts_t6_late[26]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_26_10_carry));
+    wire sys_sample_26_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_26_11 (
+        .CIN(sys_sample_26_10_carry), .A0(sts_t6_dropped[26]), .B0(sts_t6_jumps[26]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[26]), .B1(sts_t7_echoes[26]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_26_11_carry));
+    wire sys_sample_26_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_26_12 (
+        .CIN(sys_sample_26_11_carry), .A0(sts_t7_late[26]), .B0(sts_t7_dropped[26]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[26]), .B1(sts_t7_omitted[26]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_26_12_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_26_13 (
+        .CIN(sys_sample_26_12_carry), .A0(sts_desc_dropped[26]), .B0(1'b0), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[26]), .S1(), .COUT());
+    wire sys_sample_27_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_27_0 (
+        .CIN(1'b0), .A0(sts_words_read[27]), .B0(sts_gap_words[27]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[27]), .B1(sts_drop_full[27]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_27_0_carry));
+    wire sys_sample_27_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_27_1 (
+        .CIN(sys_sample_27_0_carry), .A0(sts_drop_gap[27]), .B0(sts_drop_late[27]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[27]), .B1(sts_snap_le_lo[27]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_27_1_carry));
+    wire sys_sample_27_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_27_2 (
+        .CIN(sys_sample_27_1_carry), .A0(sts_snap_count[27]), .B0(sts_trig_last_lo[27]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[27]), .B1(sts_trig_read_lo[27]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_27_2_carry));
+    wire sys_sample_27_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_27_3 (
+        .CIN(sys_sample_27_2_carry), .A0(sts_t0_echoes[27]), .B0(sts_t0_late[27]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[27]), .B1(sts_t0_jumps[27]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_27_3_carry));
+    wire sys_sample_27_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_27_4 (
+        .CIN(sys_sample_27_3_carry), .A0(sts_t0_omitted[27]), .B0(sts_t1_echoes[27]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[27]), .B1(sts_t1_dropped[27]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_27_4_carry));
+    wire sys_sample_27_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_27_5 (
+        .CIN(sys_sample_27_4_carry), .A0(sts_t1_jumps[27]), .B0(sts_t1_omitted[27]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[27]), .B1(sts_t2_late[27]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_27_5_carry));
+    wire sys_sample_27_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_27_6 (
+        .CIN(sys_sample_27_5_carry), .A0(sts_t2_dropped[27]), .B0(sts_t2_jumps[27]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[27]), .B1(sts_t3_echoes[27]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_27_6_carry));
+    wire sys_sample_27_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_27_7 (
+        .CIN(sys_sample_27_6_carry), .A0(sts_t3_late[27]), .B0(sts_t3_dropped[27]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[27]), .B1(sts_t3_omitted[27]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_27_7_carry));
+    wire sys_sample_27_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_27_8 (
+        .CIN(sys_sample_27_7_carry), .A0(sts_t4_echoes[27]), .B0(sts_t4_late[27]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[27]), .B1(sts_t4_jumps[27]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_27_8_carry));
+    wire sys_sample_27_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_27_9 (
+        .CIN(sys_sample_27_8_carry), .A0(sts_t4_omitted[27]), .B0(sts_t5_echoes[27]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[27]), .B1(sts_t5_dropped[27]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_27_9_carry));
+    wire sys_sample_27_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_27_10 (
+        .CIN(sys_sample_27_9_carry), .A0(sts_t5_jumps[27]), .B0(sts_t5_omitted[27]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[27]), .B1(sts_t6_late[27]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_27_10_carry));
+    wire sys_sample_27_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_27_11 (
+        .CIN(sys_sample_27_10_carry), .A0(sts_t6_dropped[27]), .B0(sts_t6_jumps[27]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[27]), .B1(sts_t7_echoes[27]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_27_11_carry));
+    wire sys_sample_27_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_27_12 (
+        .CIN(sys_sample_27_11_carry), .A0(sts_t7_late[27]), .B0(sts_t7_dropped[27]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[27]), .B1(sts_t7_omitted[27]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_27_12_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_27_13 (
+        .CIN(sys_sample_27_12_carry), .A0(sts_desc_dropped[27]), .B0(1'b0), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[27]), .S1(), .COUT());
+    wire sys_sample_28_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_28_0 (
+        .CIN(1'b0), .A0(sts_words_read[28]), .B0(sts_gap_words[28]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[28]), .B1(sts_drop_full[28]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_28_0_carry));
+    wire sys_sample_28_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_28_1 (
+        .CIN(sys_sample_28_0_carry), .A0(sts_drop_gap[28]), .B0(sts_drop_late[28]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[28]), .B1(sts_snap_le_lo[28]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_28_1_carry));
+    wire sys_sample_28_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_28_2 (
+        .CIN(sys_sample_28_1_carry), .A0(sts_snap_count[28]), .B0(sts_trig_last_lo[28]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[28]), .B1(sts_trig_read_lo[28]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_28_2_carry));
+    wire sys_sample_28_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_28_3 (
+        .CIN(sys_sample_28_2_carry), .A0(sts_t0_echoes[28]), .B0(sts_t0_late[28]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[28]), .B1(sts_t0_jumps[28]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_28_3_carry));
+    wire sys_sample_28_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_28_4 (
+        .CIN(sys_sample_28_3_carry), .A0(sts_t0_omitted[28]), .B0(sts_t1_echoes[28]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[28]), .B1(sts_t1_dropped[28]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_28_4_carry));
+    wire sys_sample_28_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_28_5 (
+        .CIN(sys_sample_28_4_carry), .A0(sts_t1_jumps[28]), .B0(sts_t1_omitted[28]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[28]), .B1(sts_t2_late[28]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_28_5_carry));
+    wire sys_sample_28_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_28_6 (
+        .CIN(sys_sample_28_5_carry), .A0(sts_t2_dropped[28]), .B0(sts_t2_jumps[28]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[28]), .B1(sts_t3_echoes[28]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_28_6_carry));
+    wire sys_sample_28_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_28_7 (
+        .CIN(sys_sample_28_6_carry), .A0(sts_t3_late[28]), .B0(sts_t3_dropped[28]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[28]), .B1(sts_t3_omitted[28]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_28_7_carry));
+    wire sys_sample_28_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_28_8 (
+        .CIN(sys_sample_28_7_carry), .A0(sts_t4_echoes[28]), .B0(sts_t4_late[28]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[28]), .B1(sts_t4_jumps[28]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_28_8_carry));
+    wire sys_sample_28_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_28_9 (
+        .CIN(sys_sample_28_8_carry), .A0(sts_t4_omitted[28]), .B0(sts_t5_echoes[28]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[28]), .B1(sts_t5_dropped[28]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_28_9_carry));
+    wire sys_sample_28_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_28_10 (
+        .CIN(sys_sample_28_9_carry), .A0(sts_t5_jumps[28]), .B0(sts_t5_omitted[28]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[28]), .B1(sts_t6_late[28]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_28_10_carry));
+    wire sys_sample_28_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_28_11 (
+        .CIN(sys_sample_28_10_carry), .A0(sts_t6_dropped[28]), .B0(sts_t6_jumps[28]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[28]), .B1(sts_t7_echoes[28]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_28_11_carry));
+    wire sys_sample_28_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_28_12 (
+        .CIN(sys_sample_28_11_carry), .A0(sts_t7_late[28]), .B0(sts_t7_dropped[28]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[28]), .B1(sts_t7_omitted[28]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_28_12_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_28_13 (
+        .CIN(sys_sample_28_12_carry), .A0(sts_desc_dropped[28]), .B0(1'b0), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[28]), .S1(), .COUT());
+    wire sys_sample_29_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_29_0 (
+        .CIN(1'b0), .A0(sts_words_read[29]), .B0(sts_gap_words[29]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[29]), .B1(sts_drop_full[29]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_29_0_carry));
+    wire sys_sample_29_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_29_1 (
+        .CIN(sys_sample_29_0_carry), .A0(sts_drop_gap[29]), .B0(sts_drop_late[29]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[29]), .B1(sts_snap_le_lo[29]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_29_1_carry));
+    wire sys_sample_29_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_29_2 (
+        .CIN(sys_sample_29_1_carry), .A0(sts_snap_count[29]), .B0(sts_trig_last_lo[29]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[29]), .B1(sts_trig_read_lo[29]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_29_2_carry));
+    wire sys_sample_29_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_29_3 (
+        .CIN(sys_sample_29_2_carry), .A0(sts_t0_echoes[29]), .B0(sts_t0_late[29]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[29]), .B1(sts_t0_jumps[29]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_29_3_carry));
+    wire sys_sample_29_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_29_4 (
+        .CIN(sys_sample_29_3_carry), .A0(sts_t0_omitted[29]), .B0(sts_t1_echoes[29]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[29]), .B1(sts_t1_dropped[29]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_29_4_carry));
+    wire sys_sample_29_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_29_5 (
+        .CIN(sys_sample_29_4_carry), .A0(sts_t1_jumps[29]), .B0(sts_t1_omitted[29]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[29]), .B1(sts_t2_late[29]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_29_5_carry));
+    wire sys_sample_29_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_29_6 (
+        .CIN(sys_sample_29_5_carry), .A0(sts_t2_dropped[29]), .B0(sts_t2_jumps[29]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[29]), .B1(sts_t3_echoes[29]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_29_6_carry));
+    wire sys_sample_29_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_29_7 (
+        .CIN(sys_sample_29_6_carry), .A0(sts_t3_late[29]), .B0(sts_t3_dropped[29]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[29]), .B1(sts_t3_omitted[29]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_29_7_carry));
+    wire sys_sample_29_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_29_8 (
+        .CIN(sys_sample_29_7_carry), .A0(sts_t4_echoes[29]), .B0(sts_t4_late[29]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[29]), .B1(sts_t4_jumps[29]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_29_8_carry));
+    wire sys_sample_29_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_29_9 (
+        .CIN(sys_sample_29_8_carry), .A0(sts_t4_omitted[29]), .B0(sts_t5_echoes[29]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[29]), .B1(sts_t5_dropped[29]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_29_9_carry));
+    wire sys_sample_29_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_29_10 (
+        .CIN(sys_sample_29_9_carry), .A0(sts_t5_jumps[29]), .B0(sts_t5_omitted[29]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[29]), .B1(sts_t6_late[29]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_29_10_carry));
+    wire sys_sample_29_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_29_11 (
+        .CIN(sys_sample_29_10_carry), .A0(sts_t6_dropped[29]), .B0(sts_t6_jumps[29]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[29]), .B1(sts_t7_echoes[29]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_29_11_carry));
+    wire sys_sample_29_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_29_12 (
+        .CIN(sys_sample_29_11_carry), .A0(sts_t7_late[29]), .B0(sts_t7_dropped[29]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[29]), .B1(sts_t7_omitted[29]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_29_12_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_29_13 (
+        .CIN(sys_sample_29_12_carry), .A0(sts_desc_dropped[29]), .B0(1'b0), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[29]), .S1(), .COUT());
+    wire sys_sample_30_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_30_0 (
+        .CIN(1'b0), .A0(sts_words_read[30]), .B0(sts_gap_words[30]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[30]), .B1(sts_drop_full[30]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_30_0_carry));
+    wire sys_sample_30_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_30_1 (
+        .CIN(sys_sample_30_0_carry), .A0(sts_drop_gap[30]), .B0(sts_drop_late[30]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[30]), .B1(sts_snap_le_lo[30]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_30_1_carry));
+    wire sys_sample_30_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_30_2 (
+        .CIN(sys_sample_30_1_carry), .A0(sts_snap_count[30]), .B0(sts_trig_last_lo[30]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[30]), .B1(sts_trig_read_lo[30]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_30_2_carry));
+    wire sys_sample_30_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_30_3 (
+        .CIN(sys_sample_30_2_carry), .A0(sts_t0_echoes[30]), .B0(sts_t0_late[30]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[30]), .B1(sts_t0_jumps[30]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_30_3_carry));
+    wire sys_sample_30_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_30_4 (
+        .CIN(sys_sample_30_3_carry), .A0(sts_t0_omitted[30]), .B0(sts_t1_echoes[30]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[30]), .B1(sts_t1_dropped[30]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_30_4_carry));
+    wire sys_sample_30_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_30_5 (
+        .CIN(sys_sample_30_4_carry), .A0(sts_t1_jumps[30]), .B0(sts_t1_omitted[30]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[30]), .B1(sts_t2_late[30]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_30_5_carry));
+    wire sys_sample_30_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_30_6 (
+        .CIN(sys_sample_30_5_carry), .A0(sts_t2_dropped[30]), .B0(sts_t2_jumps[30]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[30]), .B1(sts_t3_echoes[30]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_30_6_carry));
+    wire sys_sample_30_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_30_7 (
+        .CIN(sys_sample_30_6_carry), .A0(sts_t3_late[30]), .B0(sts_t3_dropped[30]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[30]), .B1(sts_t3_omitted[30]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_30_7_carry));
+    wire sys_sample_30_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_30_8 (
+        .CIN(sys_sample_30_7_carry), .A0(sts_t4_echoes[30]), .B0(sts_t4_late[30]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[30]), .B1(sts_t4_jumps[30]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_30_8_carry));
+    wire sys_sample_30_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_30_9 (
+        .CIN(sys_sample_30_8_carry), .A0(sts_t4_omitted[30]), .B0(sts_t5_echoes[30]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[30]), .B1(sts_t5_dropped[30]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_30_9_carry));
+    wire sys_sample_30_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_30_10 (
+        .CIN(sys_sample_30_9_carry), .A0(sts_t5_jumps[30]), .B0(sts_t5_omitted[30]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[30]), .B1(sts_t6_late[30]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_30_10_carry));
+    wire sys_sample_30_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_30_11 (
+        .CIN(sys_sample_30_10_carry), .A0(sts_t6_dropped[30]), .B0(sts_t6_jumps[30]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[30]), .B1(sts_t7_echoes[30]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_30_11_carry));
+    wire sys_sample_30_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_30_12 (
+        .CIN(sys_sample_30_11_carry), .A0(sts_t7_late[30]), .B0(sts_t7_dropped[30]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[30]), .B1(sts_t7_omitted[30]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_30_12_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_30_13 (
+        .CIN(sys_sample_30_12_carry), .A0(sts_desc_dropped[30]), .B0(1'b0), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[30]), .S1(), .COUT());
+    wire sys_sample_31_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_31_0 (
+        .CIN(1'b0), .A0(sts_words_read[31]), .B0(sts_gap_words[31]), .C0(sys_odd), .D0(sys_pair[0]),
+        .A1(sts_pulses[31]), .B1(sts_drop_full[31]), .C1(sys_odd), .D1(sys_pair[1]),
+        .S0(), .S1(), .COUT(sys_sample_31_0_carry));
+    wire sys_sample_31_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_31_1 (
+        .CIN(sys_sample_31_0_carry), .A0(sts_drop_gap[31]), .B0(sts_drop_late[31]), .C0(sys_odd), .D0(sys_pair[2]),
+        .A1(sts_lost[31]), .B1(sts_snap_le_lo[31]), .C1(sys_odd), .D1(sys_pair[3]),
+        .S0(), .S1(), .COUT(sys_sample_31_1_carry));
+    wire sys_sample_31_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_31_2 (
+        .CIN(sys_sample_31_1_carry), .A0(sts_snap_count[31]), .B0(sts_trig_last_lo[31]), .C0(sys_odd), .D0(sys_pair[4]),
+        .A1(sts_trig_count[31]), .B1(sts_trig_read_lo[31]), .C1(sys_odd), .D1(sys_pair[5]),
+        .S0(), .S1(), .COUT(sys_sample_31_2_carry));
+    wire sys_sample_31_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_31_3 (
+        .CIN(sys_sample_31_2_carry), .A0(sts_t0_echoes[31]), .B0(sts_t0_late[31]), .C0(sys_odd), .D0(sys_pair[6]),
+        .A1(sts_t0_dropped[31]), .B1(sts_t0_jumps[31]), .C1(sys_odd), .D1(sys_pair[7]),
+        .S0(), .S1(), .COUT(sys_sample_31_3_carry));
+    wire sys_sample_31_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_31_4 (
+        .CIN(sys_sample_31_3_carry), .A0(sts_t0_omitted[31]), .B0(sts_t1_echoes[31]), .C0(sys_odd), .D0(sys_pair[8]),
+        .A1(sts_t1_late[31]), .B1(sts_t1_dropped[31]), .C1(sys_odd), .D1(sys_pair[9]),
+        .S0(), .S1(), .COUT(sys_sample_31_4_carry));
+    wire sys_sample_31_5_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_31_5 (
+        .CIN(sys_sample_31_4_carry), .A0(sts_t1_jumps[31]), .B0(sts_t1_omitted[31]), .C0(sys_odd), .D0(sys_pair[10]),
+        .A1(sts_t2_echoes[31]), .B1(sts_t2_late[31]), .C1(sys_odd), .D1(sys_pair[11]),
+        .S0(), .S1(), .COUT(sys_sample_31_5_carry));
+    wire sys_sample_31_6_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_31_6 (
+        .CIN(sys_sample_31_5_carry), .A0(sts_t2_dropped[31]), .B0(sts_t2_jumps[31]), .C0(sys_odd), .D0(sys_pair[12]),
+        .A1(sts_t2_omitted[31]), .B1(sts_t3_echoes[31]), .C1(sys_odd), .D1(sys_pair[13]),
+        .S0(), .S1(), .COUT(sys_sample_31_6_carry));
+    wire sys_sample_31_7_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_31_7 (
+        .CIN(sys_sample_31_6_carry), .A0(sts_t3_late[31]), .B0(sts_t3_dropped[31]), .C0(sys_odd), .D0(sys_pair[14]),
+        .A1(sts_t3_jumps[31]), .B1(sts_t3_omitted[31]), .C1(sys_odd), .D1(sys_pair[15]),
+        .S0(), .S1(), .COUT(sys_sample_31_7_carry));
+    wire sys_sample_31_8_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_31_8 (
+        .CIN(sys_sample_31_7_carry), .A0(sts_t4_echoes[31]), .B0(sts_t4_late[31]), .C0(sys_odd), .D0(sys_pair[16]),
+        .A1(sts_t4_dropped[31]), .B1(sts_t4_jumps[31]), .C1(sys_odd), .D1(sys_pair[17]),
+        .S0(), .S1(), .COUT(sys_sample_31_8_carry));
+    wire sys_sample_31_9_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_31_9 (
+        .CIN(sys_sample_31_8_carry), .A0(sts_t4_omitted[31]), .B0(sts_t5_echoes[31]), .C0(sys_odd), .D0(sys_pair[18]),
+        .A1(sts_t5_late[31]), .B1(sts_t5_dropped[31]), .C1(sys_odd), .D1(sys_pair[19]),
+        .S0(), .S1(), .COUT(sys_sample_31_9_carry));
+    wire sys_sample_31_10_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_31_10 (
+        .CIN(sys_sample_31_9_carry), .A0(sts_t5_jumps[31]), .B0(sts_t5_omitted[31]), .C0(sys_odd), .D0(sys_pair[20]),
+        .A1(sts_t6_echoes[31]), .B1(sts_t6_late[31]), .C1(sys_odd), .D1(sys_pair[21]),
+        .S0(), .S1(), .COUT(sys_sample_31_10_carry));
+    wire sys_sample_31_11_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_31_11 (
+        .CIN(sys_sample_31_10_carry), .A0(sts_t6_dropped[31]), .B0(sts_t6_jumps[31]), .C0(sys_odd), .D0(sys_pair[22]),
+        .A1(sts_t6_omitted[31]), .B1(sts_t7_echoes[31]), .C1(sys_odd), .D1(sys_pair[23]),
+        .S0(), .S1(), .COUT(sys_sample_31_11_carry));
+    wire sys_sample_31_12_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_31_12 (
+        .CIN(sys_sample_31_11_carry), .A0(sts_t7_late[31]), .B0(sts_t7_dropped[31]), .C0(sys_odd), .D0(sys_pair[24]),
+        .A1(sts_t7_jumps[31]), .B1(sts_t7_omitted[31]), .C1(sys_odd), .D1(sys_pair[25]),
+        .S0(), .S1(), .COUT(sys_sample_31_12_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sys_sample_31_13 (
+        .CIN(sys_sample_31_12_carry), .A0(sts_desc_dropped[31]), .B0(1'b0), .C0(sys_odd), .D0(sys_pair[26]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sys_sample[31]), .S1(), .COUT());
+`else
+    reg [31:0] sys_sample_or;
+
+    always @(*) begin
+        sys_sample_or = 32'd0;
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_words_read & {32{sys_pair[0] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_gap_words & {32{sys_pair[0] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_pulses & {32{sys_pair[1] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_drop_full & {32{sys_pair[1] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_drop_gap & {32{sys_pair[2] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_drop_late & {32{sys_pair[2] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_lost & {32{sys_pair[3] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_snap_le_lo & {32{sys_pair[3] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_snap_count & {32{sys_pair[4] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_trig_last_lo & {32{sys_pair[4] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_trig_count & {32{sys_pair[5] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_trig_read_lo & {32{sys_pair[5] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t0_echoes & {32{sys_pair[6] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t0_late & {32{sys_pair[6] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t0_dropped & {32{sys_pair[7] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t0_jumps & {32{sys_pair[7] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t0_omitted & {32{sys_pair[8] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t1_echoes & {32{sys_pair[8] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t1_late & {32{sys_pair[9] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t1_dropped & {32{sys_pair[9] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t1_jumps & {32{sys_pair[10] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t1_omitted & {32{sys_pair[10] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t2_echoes & {32{sys_pair[11] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t2_late & {32{sys_pair[11] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t2_dropped & {32{sys_pair[12] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t2_jumps & {32{sys_pair[12] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t2_omitted & {32{sys_pair[13] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t3_echoes & {32{sys_pair[13] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t3_late & {32{sys_pair[14] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t3_dropped & {32{sys_pair[14] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t3_jumps & {32{sys_pair[15] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t3_omitted & {32{sys_pair[15] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t4_echoes & {32{sys_pair[16] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t4_late & {32{sys_pair[16] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t4_dropped & {32{sys_pair[17] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t4_jumps & {32{sys_pair[17] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t4_omitted & {32{sys_pair[18] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t5_echoes & {32{sys_pair[18] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t5_late & {32{sys_pair[19] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t5_dropped & {32{sys_pair[19] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t5_jumps & {32{sys_pair[20] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t5_omitted & {32{sys_pair[20] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t6_echoes & {32{sys_pair[21] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t6_late & {32{sys_pair[21] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t6_dropped & {32{sys_pair[22] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t6_jumps & {32{sys_pair[22] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t6_omitted & {32{sys_pair[23] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t7_echoes & {32{sys_pair[23] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t7_late & {32{sys_pair[24] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t7_dropped & {32{sys_pair[24] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t7_jumps & {32{sys_pair[25] & !sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_t7_omitted & {32{sys_pair[25] & sys_odd}});
+        sys_sample_or[31:0] = sys_sample_or[31:0] | (sts_desc_dropped & {32{sys_pair[26] & !sys_odd}});
+        sys_sample_or[24:0] = sys_sample_or[24:0] | (sts_trig_read_hi & {25{sys_pair[26] & sys_odd}});
+        sys_sample_or[23:0] = sys_sample_or[23:0] | (sts_snap_state & {24{sys_pair[27] & !sys_odd}});
+        sys_sample_or[19:0] = sys_sample_or[19:0] | (sts_lag & {20{sys_pair[27] & sys_odd}});
+        sys_sample_or[15:0] = sys_sample_or[15:0] | (sts_cap_slips & {16{sys_pair[28] & !sys_odd}});
+        sys_sample_or[15:0] = sys_sample_or[15:0] | (sts_cap_releases & {16{sys_pair[28] & sys_odd}});
+        sys_sample_or[15:0] = sys_sample_or[15:0] | (sts_tag_errors & {16{sys_pair[29] & !sys_odd}});
+        sys_sample_or[15:0] = sys_sample_or[15:0] | (sts_jumps & {16{sys_pair[29] & sys_odd}});
+        sys_sample_or[15:0] = sys_sample_or[15:0] | (sts_snap_le_hi & {16{sys_pair[30] & !sys_odd}});
+        sys_sample_or[15:0] = sys_sample_or[15:0] | (sts_trig_last_hi & {16{sys_pair[30] & sys_odd}});
+        sys_sample_or[15:0] = sys_sample_or[15:0] | (sts_trig_overwritten & {16{sys_pair[31] & !sys_odd}});
+        sys_sample_or[15:0] = sys_sample_or[15:0] | (sts_trig_missed & {16{sys_pair[31] & sys_odd}});
+        sys_sample_or[15:0] = sys_sample_or[15:0] | (sts_desc_number & {16{sys_pair[32] & !sys_odd}});
+        sys_sample_or[11:0] = sys_sample_or[11:0] | (sts_head & {12{sys_pair[32] & sys_odd}});
+        sys_sample_or[5:0] = sys_sample_or[5:0] | (sts_cap_phase & {6{sys_pair[33] & !sys_odd}});
+        sys_sample_or[5:0] = sys_sample_or[5:0] | (sts_cap_phase_used & {6{sys_pair[33] & sys_odd}});
+        sys_sample_or[5:0] = sys_sample_or[5:0] | (sts_cap_margin & {6{sys_pair[34] & !sys_odd}});
+        sys_sample_or[4:0] = sys_sample_or[4:0] | (sts_cap_distance & {5{sys_pair[34] & sys_odd}});
+        sys_sample_or[3:0] = sys_sample_or[3:0] | (sts_cap_state & {4{sys_pair[35] & !sys_odd}});
+        sys_sample_or[3:0] = sys_sample_or[3:0] | (sts_trig_held & {4{sys_pair[35] & sys_odd}});
+        sys_sample_or[2:0] = sys_sample_or[2:0] | (sts_tx_status & {3{sys_pair[36] & !sys_odd}});
+    end
+
+    assign sys_sample = sys_sample_or;
+`endif
+
+    // sram_clk copies
+    localparam [31:0] SRAM_RESET = 32'h0000000f;
+    // copies sit in 32-bit slots and each register uses only its own bits
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] sram_cfg;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [0:0] sram_cmd;
+    wire [2:0] sram_pair;
+    wire        sram_odd;
+    wire [31:0] sram_sample;
+    wire        sram_accept, sram_done, sram_error, sram_fetch, sram_in_reset, sram_loaded;
+    wire [5:0]  sram_slot;
+    wire [31:0] sram_rdata;
+
+    reg_mirror #(
+        .RW_COUNT(1), .RW_USED(1), .DATA_BITS(7), .SLOT_BASE(40),
+        .RW_RESET(SRAM_RESET), .RO_PAIRS(3), .CMD_COUNT(1),
+        .TIMEOUT_TICKS(16)
+    ) sram_mirror (
+        .reg_clk(reg_clk), .reg_rst(reg_rst), .tick(tick),
+        .op_valid(op_start[2]), .op_kind(op_kind), .op_index(op_index), .op_accept(sram_accept),
+        .op_done(sram_done), .op_error(sram_error), .op_rdata(sram_rdata), .restart(restart),
+        .fetch(sram_fetch), .fetch_slot(sram_slot), .fetch_grant(grant[2]), .fetch_data(loaded[6:0]),
+        .domain_in_reset(sram_in_reset), .domain_loaded(sram_loaded),
+        .dom_clk(sram_clk), .dom_rst(sram_rst), .cfg(sram_cfg), .cfg_loaded(sram_cfg_loaded), .cmd(sram_cmd),
+        .status_pair(sram_pair), .status_odd(sram_odd), .status_sample(sram_sample)
+    );
+
+    assign cfg_sram_rd_delay = sram_cfg[6:0];
+
+`ifdef SYNTHESIS
+    wire sram_sample_0_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_0_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[0]), .B0(sts_sram_reads[0]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[0]), .B1(sts_sram_turns[0]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_0_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_0_1 (
+        .CIN(sram_sample_0_0_carry), .A0(sts_sram_seq_breaks[0]), .B0(sts_sram_overflows[0]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[0]), .S1(), .COUT());
+    wire sram_sample_1_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_1_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[1]), .B0(sts_sram_reads[1]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[1]), .B1(sts_sram_turns[1]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_1_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_1_1 (
+        .CIN(sram_sample_1_0_carry), .A0(sts_sram_seq_breaks[1]), .B0(sts_sram_overflows[1]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[1]), .S1(), .COUT());
+    wire sram_sample_2_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_2_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[2]), .B0(sts_sram_reads[2]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[2]), .B1(sts_sram_turns[2]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_2_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_2_1 (
+        .CIN(sram_sample_2_0_carry), .A0(sts_sram_seq_breaks[2]), .B0(sts_sram_overflows[2]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[2]), .S1(), .COUT());
+    wire sram_sample_3_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_3_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[3]), .B0(sts_sram_reads[3]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[3]), .B1(sts_sram_turns[3]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_3_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_3_1 (
+        .CIN(sram_sample_3_0_carry), .A0(sts_sram_seq_breaks[3]), .B0(sts_sram_overflows[3]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[3]), .S1(), .COUT());
+    wire sram_sample_4_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_4_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[4]), .B0(sts_sram_reads[4]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[4]), .B1(sts_sram_turns[4]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_4_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_4_1 (
+        .CIN(sram_sample_4_0_carry), .A0(sts_sram_seq_breaks[4]), .B0(sts_sram_overflows[4]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[4]), .S1(), .COUT());
+    wire sram_sample_5_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_5_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[5]), .B0(sts_sram_reads[5]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[5]), .B1(sts_sram_turns[5]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_5_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_5_1 (
+        .CIN(sram_sample_5_0_carry), .A0(sts_sram_seq_breaks[5]), .B0(sts_sram_overflows[5]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[5]), .S1(), .COUT());
+    wire sram_sample_6_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_6_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[6]), .B0(sts_sram_reads[6]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[6]), .B1(sts_sram_turns[6]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_6_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_6_1 (
+        .CIN(sram_sample_6_0_carry), .A0(sts_sram_seq_breaks[6]), .B0(sts_sram_overflows[6]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[6]), .S1(), .COUT());
+    wire sram_sample_7_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_7_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[7]), .B0(sts_sram_reads[7]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[7]), .B1(sts_sram_turns[7]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_7_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_7_1 (
+        .CIN(sram_sample_7_0_carry), .A0(sts_sram_seq_breaks[7]), .B0(sts_sram_overflows[7]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[7]), .S1(), .COUT());
+    wire sram_sample_8_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_8_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[8]), .B0(sts_sram_reads[8]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[8]), .B1(sts_sram_turns[8]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_8_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_8_1 (
+        .CIN(sram_sample_8_0_carry), .A0(sts_sram_seq_breaks[8]), .B0(sts_sram_overflows[8]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[8]), .S1(), .COUT());
+    wire sram_sample_9_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_9_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[9]), .B0(sts_sram_reads[9]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[9]), .B1(sts_sram_turns[9]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_9_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_9_1 (
+        .CIN(sram_sample_9_0_carry), .A0(sts_sram_seq_breaks[9]), .B0(sts_sram_overflows[9]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[9]), .S1(), .COUT());
+    wire sram_sample_10_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_10_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[10]), .B0(sts_sram_reads[10]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[10]), .B1(sts_sram_turns[10]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_10_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_10_1 (
+        .CIN(sram_sample_10_0_carry), .A0(sts_sram_seq_breaks[10]), .B0(sts_sram_overflows[10]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[10]), .S1(), .COUT());
+    wire sram_sample_11_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_11_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[11]), .B0(sts_sram_reads[11]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[11]), .B1(sts_sram_turns[11]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_11_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_11_1 (
+        .CIN(sram_sample_11_0_carry), .A0(sts_sram_seq_breaks[11]), .B0(sts_sram_overflows[11]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[11]), .S1(), .COUT());
+    wire sram_sample_12_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_12_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[12]), .B0(sts_sram_reads[12]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[12]), .B1(sts_sram_turns[12]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_12_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_12_1 (
+        .CIN(sram_sample_12_0_carry), .A0(sts_sram_seq_breaks[12]), .B0(sts_sram_overflows[12]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[12]), .S1(), .COUT());
+    wire sram_sample_13_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_13_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[13]), .B0(sts_sram_reads[13]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[13]), .B1(sts_sram_turns[13]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_13_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_13_1 (
+        .CIN(sram_sample_13_0_carry), .A0(sts_sram_seq_breaks[13]), .B0(sts_sram_overflows[13]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[13]), .S1(), .COUT());
+    wire sram_sample_14_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_14_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[14]), .B0(sts_sram_reads[14]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[14]), .B1(sts_sram_turns[14]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_14_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_14_1 (
+        .CIN(sram_sample_14_0_carry), .A0(sts_sram_seq_breaks[14]), .B0(sts_sram_overflows[14]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[14]), .S1(), .COUT());
+    wire sram_sample_15_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_15_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[15]), .B0(sts_sram_reads[15]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[15]), .B1(sts_sram_turns[15]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(), .COUT(sram_sample_15_0_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_15_1 (
+        .CIN(sram_sample_15_0_carry), .A0(sts_sram_seq_breaks[15]), .B0(sts_sram_overflows[15]), .C0(sram_odd), .D0(sram_pair[2]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(sram_sample[15]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_16_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[16]), .B0(sts_sram_reads[16]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[16]), .B1(sts_sram_turns[16]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[16]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_17_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[17]), .B0(sts_sram_reads[17]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[17]), .B1(sts_sram_turns[17]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[17]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_18_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[18]), .B0(sts_sram_reads[18]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[18]), .B1(sts_sram_turns[18]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[18]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_19_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[19]), .B0(sts_sram_reads[19]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[19]), .B1(sts_sram_turns[19]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[19]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_20_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[20]), .B0(sts_sram_reads[20]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[20]), .B1(sts_sram_turns[20]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[20]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_21_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[21]), .B0(sts_sram_reads[21]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[21]), .B1(sts_sram_turns[21]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[21]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_22_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[22]), .B0(sts_sram_reads[22]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[22]), .B1(sts_sram_turns[22]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[22]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_23_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[23]), .B0(sts_sram_reads[23]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[23]), .B1(sts_sram_turns[23]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[23]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_24_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[24]), .B0(sts_sram_reads[24]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[24]), .B1(sts_sram_turns[24]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[24]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_25_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[25]), .B0(sts_sram_reads[25]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[25]), .B1(sts_sram_turns[25]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[25]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_26_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[26]), .B0(sts_sram_reads[26]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[26]), .B1(sts_sram_turns[26]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[26]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_27_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[27]), .B0(sts_sram_reads[27]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[27]), .B1(sts_sram_turns[27]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[27]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_28_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[28]), .B0(sts_sram_reads[28]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[28]), .B1(sts_sram_turns[28]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[28]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_29_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[29]), .B0(sts_sram_reads[29]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[29]), .B1(sts_sram_turns[29]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[29]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_30_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[30]), .B0(sts_sram_reads[30]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[30]), .B1(sts_sram_turns[30]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[30]), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) sram_sample_31_0 (
+        .CIN(1'b0), .A0(sts_sram_writes[31]), .B0(sts_sram_reads[31]), .C0(sram_odd), .D0(sram_pair[0]),
+        .A1(sts_sram_bypass[31]), .B1(sts_sram_turns[31]), .C1(sram_odd), .D1(sram_pair[1]),
+        .S0(), .S1(sram_sample[31]), .COUT());
+`else
+    reg [31:0] sram_sample_or;
+
+    always @(*) begin
+        sram_sample_or = 32'd0;
+        sram_sample_or[31:0] = sram_sample_or[31:0] | (sts_sram_writes & {32{sram_pair[0] & !sram_odd}});
+        sram_sample_or[31:0] = sram_sample_or[31:0] | (sts_sram_reads & {32{sram_pair[0] & sram_odd}});
+        sram_sample_or[31:0] = sram_sample_or[31:0] | (sts_sram_bypass & {32{sram_pair[1] & !sram_odd}});
+        sram_sample_or[31:0] = sram_sample_or[31:0] | (sts_sram_turns & {32{sram_pair[1] & sram_odd}});
+        sram_sample_or[15:0] = sram_sample_or[15:0] | (sts_sram_seq_breaks & {16{sram_pair[2] & !sram_odd}});
+        sram_sample_or[15:0] = sram_sample_or[15:0] | (sts_sram_overflows & {16{sram_pair[2] & sram_odd}});
+    end
+
+    assign sram_sample = sram_sample_or;
+`endif
+
+    wire unused_sram_cmd = &{1'b0, sram_cmd};
+    // mon_clk copies
+    localparam [255:0] MON_RESET = 256'h000000000000001f000000010000000800000000010014000000000001001401;
+    // copies sit in 32-bit slots and each register uses only its own bits
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [255:0] mon_cfg;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [0:0] mon_cmd;
+    wire [6:0] mon_pair;
+    wire        mon_odd;
+    wire [31:0] mon_sample;
+    wire        mon_accept, mon_done, mon_error, mon_fetch, mon_in_reset, mon_loaded;
+    wire [5:0]  mon_slot;
+    wire [31:0] mon_rdata;
+
+    reg_mirror #(
+        .RW_COUNT(8), .RW_USED(8), .DATA_BITS(25), .SLOT_BASE(32),
+        .RW_RESET(MON_RESET), .RO_PAIRS(7), .CMD_COUNT(1),
+        .TIMEOUT_TICKS(16)
+    ) mon_mirror (
+        .reg_clk(reg_clk), .reg_rst(reg_rst), .tick(tick),
+        .op_valid(op_start[3]), .op_kind(op_kind), .op_index(op_index), .op_accept(mon_accept),
+        .op_done(mon_done), .op_error(mon_error), .op_rdata(mon_rdata), .restart(restart),
+        .fetch(mon_fetch), .fetch_slot(mon_slot), .fetch_grant(grant[3]), .fetch_data(loaded[24:0]),
+        .domain_in_reset(mon_in_reset), .domain_loaded(mon_loaded),
+        .dom_clk(mon_clk), .dom_rst(mon_rst), .cfg(mon_cfg), .cfg_loaded(mon_cfg_loaded), .cmd(mon_cmd),
+        .status_pair(mon_pair), .status_odd(mon_odd), .status_sample(mon_sample)
+    );
+
+    assign cfg_sup_adc_test0 = mon_cfg[24:0];
+    assign cfg_sup_adc_test1 = mon_cfg[56:32];
+    assign cfg_sup_adc_normal0 = mon_cfg[88:64];
+    assign cfg_sup_adc_normal1 = mon_cfg[120:96];
+    assign cfg_sup_settle = mon_cfg[139:128];
+    assign cfg_sup_adc_wait = mon_cfg[167:160];
+    assign cfg_sup_enable = mon_cfg[196:192];
+    assign cfg_sup_force_mute = mon_cfg[224:224];
+    assign cmd_sup_restart = mon_cmd[0];
+
+`ifdef SYNTHESIS
+    wire mon_sample_0_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_0_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[0]), .B0(sts_sup_state[0]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[0]), .B1(sts_sup_lock_losses[0]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_0_0_carry));
+    wire mon_sample_0_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_0_1 (
+        .CIN(mon_sample_0_0_carry), .A0(sts_sup_adc_losses[0]), .B0(sts_sup_ref_ok_losses[0]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[0]), .B1(sts_sup_slips[0]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_0_1_carry));
+    wire mon_sample_0_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_0_2 (
+        .CIN(mon_sample_0_1_carry), .A0(sts_sup_breaks[0]), .B0(sts_sup_align_fails[0]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[0]), .B1(sts_sup_restores[0]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(), .COUT(mon_sample_0_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_0_3 (
+        .CIN(mon_sample_0_2_carry), .A0(sts_sup_cause[0]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[0]), .S1(), .COUT());
+    wire mon_sample_1_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_1_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[1]), .B0(sts_sup_state[1]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[1]), .B1(sts_sup_lock_losses[1]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_1_0_carry));
+    wire mon_sample_1_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_1_1 (
+        .CIN(mon_sample_1_0_carry), .A0(sts_sup_adc_losses[1]), .B0(sts_sup_ref_ok_losses[1]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[1]), .B1(sts_sup_slips[1]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_1_1_carry));
+    wire mon_sample_1_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_1_2 (
+        .CIN(mon_sample_1_1_carry), .A0(sts_sup_breaks[1]), .B0(sts_sup_align_fails[1]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[1]), .B1(sts_sup_restores[1]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(), .COUT(mon_sample_1_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_1_3 (
+        .CIN(mon_sample_1_2_carry), .A0(sts_sup_cause[1]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[1]), .S1(), .COUT());
+    wire mon_sample_2_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_2_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[2]), .B0(sts_sup_state[2]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[2]), .B1(sts_sup_lock_losses[2]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_2_0_carry));
+    wire mon_sample_2_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_2_1 (
+        .CIN(mon_sample_2_0_carry), .A0(sts_sup_adc_losses[2]), .B0(sts_sup_ref_ok_losses[2]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[2]), .B1(sts_sup_slips[2]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_2_1_carry));
+    wire mon_sample_2_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_2_2 (
+        .CIN(mon_sample_2_1_carry), .A0(sts_sup_breaks[2]), .B0(sts_sup_align_fails[2]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[2]), .B1(sts_sup_restores[2]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(), .COUT(mon_sample_2_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_2_3 (
+        .CIN(mon_sample_2_2_carry), .A0(sts_sup_cause[2]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[2]), .S1(), .COUT());
+    wire mon_sample_3_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_3_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[3]), .B0(sts_sup_state[3]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[3]), .B1(sts_sup_lock_losses[3]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_3_0_carry));
+    wire mon_sample_3_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_3_1 (
+        .CIN(mon_sample_3_0_carry), .A0(sts_sup_adc_losses[3]), .B0(sts_sup_ref_ok_losses[3]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[3]), .B1(sts_sup_slips[3]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_3_1_carry));
+    wire mon_sample_3_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_3_2 (
+        .CIN(mon_sample_3_1_carry), .A0(sts_sup_breaks[3]), .B0(sts_sup_align_fails[3]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[3]), .B1(sts_sup_restores[3]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(), .COUT(mon_sample_3_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_3_3 (
+        .CIN(mon_sample_3_2_carry), .A0(sts_sup_cause[3]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[3]), .S1(), .COUT());
+    wire mon_sample_4_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_4_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[4]), .B0(sts_sup_state[4]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[4]), .B1(sts_sup_lock_losses[4]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_4_0_carry));
+    wire mon_sample_4_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_4_1 (
+        .CIN(mon_sample_4_0_carry), .A0(sts_sup_adc_losses[4]), .B0(sts_sup_ref_ok_losses[4]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[4]), .B1(sts_sup_slips[4]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_4_1_carry));
+    wire mon_sample_4_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_4_2 (
+        .CIN(mon_sample_4_1_carry), .A0(sts_sup_breaks[4]), .B0(sts_sup_align_fails[4]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[4]), .B1(sts_sup_restores[4]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(), .COUT(mon_sample_4_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_4_3 (
+        .CIN(mon_sample_4_2_carry), .A0(sts_sup_cause[4]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[4]), .S1(), .COUT());
+    wire mon_sample_5_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_5_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[5]), .B0(sts_sup_state[5]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[5]), .B1(sts_sup_lock_losses[5]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_5_0_carry));
+    wire mon_sample_5_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_5_1 (
+        .CIN(mon_sample_5_0_carry), .A0(sts_sup_adc_losses[5]), .B0(sts_sup_ref_ok_losses[5]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[5]), .B1(sts_sup_slips[5]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_5_1_carry));
+    wire mon_sample_5_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_5_2 (
+        .CIN(mon_sample_5_1_carry), .A0(sts_sup_breaks[5]), .B0(sts_sup_align_fails[5]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[5]), .B1(sts_sup_restores[5]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(), .COUT(mon_sample_5_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_5_3 (
+        .CIN(mon_sample_5_2_carry), .A0(sts_sup_cause[5]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[5]), .S1(), .COUT());
+    wire mon_sample_6_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_6_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[6]), .B0(sts_sup_state[6]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[6]), .B1(sts_sup_lock_losses[6]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_6_0_carry));
+    wire mon_sample_6_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_6_1 (
+        .CIN(mon_sample_6_0_carry), .A0(sts_sup_adc_losses[6]), .B0(sts_sup_ref_ok_losses[6]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[6]), .B1(sts_sup_slips[6]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_6_1_carry));
+    wire mon_sample_6_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_6_2 (
+        .CIN(mon_sample_6_1_carry), .A0(sts_sup_breaks[6]), .B0(sts_sup_align_fails[6]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[6]), .B1(sts_sup_restores[6]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(), .COUT(mon_sample_6_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_6_3 (
+        .CIN(mon_sample_6_2_carry), .A0(sts_sup_cause[6]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[6]), .S1(), .COUT());
+    wire mon_sample_7_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_7_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[7]), .B0(sts_sup_state[7]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[7]), .B1(sts_sup_lock_losses[7]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_7_0_carry));
+    wire mon_sample_7_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_7_1 (
+        .CIN(mon_sample_7_0_carry), .A0(sts_sup_adc_losses[7]), .B0(sts_sup_ref_ok_losses[7]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[7]), .B1(sts_sup_slips[7]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_7_1_carry));
+    wire mon_sample_7_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_7_2 (
+        .CIN(mon_sample_7_1_carry), .A0(sts_sup_breaks[7]), .B0(sts_sup_align_fails[7]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[7]), .B1(sts_sup_restores[7]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(), .COUT(mon_sample_7_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_7_3 (
+        .CIN(mon_sample_7_2_carry), .A0(sts_sup_cause[7]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[7]), .S1(), .COUT());
+    wire mon_sample_8_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_8_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[8]), .B0(sts_sup_state[8]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[8]), .B1(sts_sup_lock_losses[8]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_8_0_carry));
+    wire mon_sample_8_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_8_1 (
+        .CIN(mon_sample_8_0_carry), .A0(sts_sup_adc_losses[8]), .B0(sts_sup_ref_ok_losses[8]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[8]), .B1(sts_sup_slips[8]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_8_1_carry));
+    wire mon_sample_8_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_8_2 (
+        .CIN(mon_sample_8_1_carry), .A0(sts_sup_breaks[8]), .B0(sts_sup_align_fails[8]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[8]), .B1(sts_sup_restores[8]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(), .COUT(mon_sample_8_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_8_3 (
+        .CIN(mon_sample_8_2_carry), .A0(sts_sup_cause[8]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[8]), .S1(), .COUT());
+    wire mon_sample_9_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_9_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[9]), .B0(sts_sup_state[9]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[9]), .B1(sts_sup_lock_losses[9]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_9_0_carry));
+    wire mon_sample_9_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_9_1 (
+        .CIN(mon_sample_9_0_carry), .A0(sts_sup_adc_losses[9]), .B0(sts_sup_ref_ok_losses[9]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[9]), .B1(sts_sup_slips[9]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_9_1_carry));
+    wire mon_sample_9_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_9_2 (
+        .CIN(mon_sample_9_1_carry), .A0(sts_sup_breaks[9]), .B0(sts_sup_align_fails[9]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[9]), .B1(sts_sup_restores[9]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(), .COUT(mon_sample_9_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_9_3 (
+        .CIN(mon_sample_9_2_carry), .A0(sts_sup_cause[9]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[9]), .S1(), .COUT());
+    wire mon_sample_10_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_10_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[10]), .B0(sts_sup_state[10]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[10]), .B1(sts_sup_lock_losses[10]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_10_0_carry));
+    wire mon_sample_10_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_10_1 (
+        .CIN(mon_sample_10_0_carry), .A0(sts_sup_adc_losses[10]), .B0(sts_sup_ref_ok_losses[10]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[10]), .B1(sts_sup_slips[10]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_10_1_carry));
+    wire mon_sample_10_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_10_2 (
+        .CIN(mon_sample_10_1_carry), .A0(sts_sup_breaks[10]), .B0(sts_sup_align_fails[10]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[10]), .B1(sts_sup_restores[10]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(), .COUT(mon_sample_10_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_10_3 (
+        .CIN(mon_sample_10_2_carry), .A0(sts_sup_cause[10]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[10]), .S1(), .COUT());
+    wire mon_sample_11_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_11_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[11]), .B0(sts_sup_state[11]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[11]), .B1(sts_sup_lock_losses[11]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_11_0_carry));
+    wire mon_sample_11_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_11_1 (
+        .CIN(mon_sample_11_0_carry), .A0(sts_sup_adc_losses[11]), .B0(sts_sup_ref_ok_losses[11]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[11]), .B1(sts_sup_slips[11]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_11_1_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_11_2 (
+        .CIN(mon_sample_11_1_carry), .A0(sts_sup_breaks[11]), .B0(sts_sup_align_fails[11]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[11]), .B1(sts_sup_restores[11]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(mon_sample[11]), .COUT());
+    wire mon_sample_12_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_12_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[12]), .B0(sts_sup_state[12]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[12]), .B1(sts_sup_lock_losses[12]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_12_0_carry));
+    wire mon_sample_12_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_12_1 (
+        .CIN(mon_sample_12_0_carry), .A0(sts_sup_adc_losses[12]), .B0(sts_sup_ref_ok_losses[12]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[12]), .B1(sts_sup_slips[12]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_12_1_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_12_2 (
+        .CIN(mon_sample_12_1_carry), .A0(sts_sup_breaks[12]), .B0(sts_sup_align_fails[12]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[12]), .B1(sts_sup_restores[12]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(mon_sample[12]), .COUT());
+    wire mon_sample_13_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_13_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[13]), .B0(sts_sup_state[13]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[13]), .B1(sts_sup_lock_losses[13]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_13_0_carry));
+    wire mon_sample_13_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_13_1 (
+        .CIN(mon_sample_13_0_carry), .A0(sts_sup_adc_losses[13]), .B0(sts_sup_ref_ok_losses[13]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[13]), .B1(sts_sup_slips[13]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_13_1_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_13_2 (
+        .CIN(mon_sample_13_1_carry), .A0(sts_sup_breaks[13]), .B0(sts_sup_align_fails[13]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[13]), .B1(sts_sup_restores[13]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(mon_sample[13]), .COUT());
+    wire mon_sample_14_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_14_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[14]), .B0(sts_sup_state[14]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[14]), .B1(sts_sup_lock_losses[14]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_14_0_carry));
+    wire mon_sample_14_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_14_1 (
+        .CIN(mon_sample_14_0_carry), .A0(sts_sup_adc_losses[14]), .B0(sts_sup_ref_ok_losses[14]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[14]), .B1(sts_sup_slips[14]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_14_1_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_14_2 (
+        .CIN(mon_sample_14_1_carry), .A0(sts_sup_breaks[14]), .B0(sts_sup_align_fails[14]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[14]), .B1(sts_sup_restores[14]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(mon_sample[14]), .COUT());
+    wire mon_sample_15_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_15_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[15]), .B0(sts_sup_state[15]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(sts_sup_ref_losses[15]), .B1(sts_sup_lock_losses[15]), .C1(mon_odd), .D1(mon_pair[1]),
+        .S0(), .S1(), .COUT(mon_sample_15_0_carry));
+    wire mon_sample_15_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_15_1 (
+        .CIN(mon_sample_15_0_carry), .A0(sts_sup_adc_losses[15]), .B0(sts_sup_ref_ok_losses[15]), .C0(mon_odd), .D0(mon_pair[2]),
+        .A1(sts_sup_chip_lock_losses[15]), .B1(sts_sup_slips[15]), .C1(mon_odd), .D1(mon_pair[3]),
+        .S0(), .S1(), .COUT(mon_sample_15_1_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_15_2 (
+        .CIN(mon_sample_15_1_carry), .A0(sts_sup_breaks[15]), .B0(sts_sup_align_fails[15]), .C0(mon_odd), .D0(mon_pair[4]),
+        .A1(sts_sup_timeouts[15]), .B1(sts_sup_restores[15]), .C1(mon_odd), .D1(mon_pair[5]),
+        .S0(), .S1(mon_sample[15]), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_16_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[16]), .B0(sts_sup_state[16]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[16]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_17_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[17]), .B0(sts_sup_state[17]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[17]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_18_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[18]), .B0(sts_sup_state[18]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[18]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_19_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[19]), .B0(sts_sup_state[19]), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[19]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_20_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[20]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[20]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_21_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[21]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[21]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_22_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[22]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[22]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_23_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[23]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[23]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_24_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[24]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[24]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_25_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[25]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[25]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_26_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[26]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[26]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_27_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[27]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[27]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_28_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[28]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[28]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_29_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[29]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[29]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_30_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[30]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[30]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) mon_sample_31_0 (
+        .CIN(1'b0), .A0(sts_sup_outage[31]), .B0(1'b0), .C0(mon_odd), .D0(mon_pair[0]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(mon_sample[31]), .S1(), .COUT());
+`else
+    reg [31:0] mon_sample_or;
+
+    always @(*) begin
+        mon_sample_or = 32'd0;
+        mon_sample_or[31:0] = mon_sample_or[31:0] | (sts_sup_outage & {32{mon_pair[0] & !mon_odd}});
+        mon_sample_or[19:0] = mon_sample_or[19:0] | (sts_sup_state & {20{mon_pair[0] & mon_odd}});
+        mon_sample_or[15:0] = mon_sample_or[15:0] | (sts_sup_ref_losses & {16{mon_pair[1] & !mon_odd}});
+        mon_sample_or[15:0] = mon_sample_or[15:0] | (sts_sup_lock_losses & {16{mon_pair[1] & mon_odd}});
+        mon_sample_or[15:0] = mon_sample_or[15:0] | (sts_sup_adc_losses & {16{mon_pair[2] & !mon_odd}});
+        mon_sample_or[15:0] = mon_sample_or[15:0] | (sts_sup_ref_ok_losses & {16{mon_pair[2] & mon_odd}});
+        mon_sample_or[15:0] = mon_sample_or[15:0] | (sts_sup_chip_lock_losses & {16{mon_pair[3] & !mon_odd}});
+        mon_sample_or[15:0] = mon_sample_or[15:0] | (sts_sup_slips & {16{mon_pair[3] & mon_odd}});
+        mon_sample_or[15:0] = mon_sample_or[15:0] | (sts_sup_breaks & {16{mon_pair[4] & !mon_odd}});
+        mon_sample_or[15:0] = mon_sample_or[15:0] | (sts_sup_align_fails & {16{mon_pair[4] & mon_odd}});
+        mon_sample_or[15:0] = mon_sample_or[15:0] | (sts_sup_timeouts & {16{mon_pair[5] & !mon_odd}});
+        mon_sample_or[15:0] = mon_sample_or[15:0] | (sts_sup_restores & {16{mon_pair[5] & mon_odd}});
+        mon_sample_or[10:0] = mon_sample_or[10:0] | (sts_sup_cause & {11{mon_pair[6] & !mon_odd}});
+    end
+
+    assign mon_sample = mon_sample_or;
+`endif
+
+    // The lowest domain that asks for a fetch is offered the next cycle, and it is served if
+    // the access leaves the store free then and it still asks.
+    wire [3:0] fetches = {mon_fetch, sram_fetch, sys_fetch, adc_fetch};
+    reg  [3:0] offer;
+    reg  [5:0] pick;
+
+    always @(*) begin
+        pick = 6'd0;
+        if (adc_fetch) pick = pick | adc_slot;
+        if (sys_fetch && !adc_fetch) pick = pick | sys_slot;
+        if (sram_fetch && !adc_fetch && !sys_fetch) pick = pick | sram_slot;
+        if (mon_fetch && !adc_fetch && !sys_fetch && !sram_fetch) pick = pick | mon_slot;
+    end
+
+    always @(posedge reg_clk) begin
+        offer <= fetches & ~(fetches - 4'd1);
+        fetch_slot <= pick;
+    end
+
+    assign grant = offer & fetches & {4{!st_read && !st_write}};
+
+    // a domain that enters reset in the cycle after this sample refuses the operation itself
+    reg  [3:0] accepts;
+    always @(posedge reg_clk)
+        accepts <= {mon_accept, sram_accept, sys_accept, adc_accept};
+    wire       accepted = entry_domain[0] | (entry_domain[1] & accepts[0]) | (entry_domain[2] & accepts[1]) | (entry_domain[3] & accepts[2]) | (entry_domain[4] & accepts[3]);
     wire       mirror_done = adc_done || sys_done || sram_done || mon_done;
     wire       mirror_error = adc_error || sys_error || sram_error || mon_error;
-    reg [31:0] mirror_data;
-    always @(*) begin
-        mirror_data = 32'd0;
-        if (adc_done) mirror_data = adc_rdata;
-        if (sys_done) mirror_data = sys_rdata;
-        if (sram_done) mirror_data = sram_rdata;
-        if (mon_done) mirror_data = mon_rdata;
+    wire [3:0] domains_loaded = {mon_loaded, sram_loaded, sys_loaded, adc_loaded};
+    wire [3:0] domains_in_reset = {mon_in_reset, sram_in_reset, sys_in_reset, adc_in_reset};
+
+    assign domain_state = {domains_loaded, domains_in_reset};
+
+    // The state of the domain that an operation waits for is taken a cycle late. A domain
+    // lost in that cycle refuses the operation itself.
+    reg held_loaded;
+    reg held_in_reset;
+    always @(posedge reg_clk) begin
+        held_loaded <= |(op_domain & domains_loaded);
+        held_in_reset <= |(op_domain & domains_in_reset);
     end
+
+    // read result from the store, a domain's answer or a reg_clk status
+    reg [9:0] source_pair;
+    reg       source_odd;
+    wire [31:0] result;
+
+`ifdef SYNTHESIS
+    wire result_0_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_0_0 (
+        .CIN(1'b0), .A0(word[0]), .B0(adc_rdata[0]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[0]), .B1(sram_rdata[0]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_0_0_carry));
+    wire result_0_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_0_1 (
+        .CIN(result_0_0_carry), .A0(mon_rdata[0]), .B0(sts_id[0]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[0]), .B1(sts_rx_dropped[0]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_0_1_carry));
+    wire result_0_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_0_2 (
+        .CIN(result_0_1_carry), .A0(sts_tx_frames[0]), .B0(sts_requests[0]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[0]), .B1(sts_fe_spi_status[0]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_0_2_carry));
+    wire result_0_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_0_3 (
+        .CIN(result_0_2_carry), .A0(sts_desc_sent[0]), .B0(sts_desc_skipped[0]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[0]), .B1(sts_session[0]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_0_3_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_0_4 (
+        .CIN(result_0_3_carry), .A0(sts_domain_status[0]), .B0(sts_ht_status[0]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(sts_ht_live[0]), .B1(1'b0), .C1(source_odd), .D1(source_pair[9]),
+        .S0(), .S1(result[0]), .COUT());
+    wire result_1_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_1_0 (
+        .CIN(1'b0), .A0(word[1]), .B0(adc_rdata[1]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[1]), .B1(sram_rdata[1]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_1_0_carry));
+    wire result_1_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_1_1 (
+        .CIN(result_1_0_carry), .A0(mon_rdata[1]), .B0(sts_id[1]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[1]), .B1(sts_rx_dropped[1]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_1_1_carry));
+    wire result_1_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_1_2 (
+        .CIN(result_1_1_carry), .A0(sts_tx_frames[1]), .B0(sts_requests[1]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[1]), .B1(sts_fe_spi_status[1]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_1_2_carry));
+    wire result_1_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_1_3 (
+        .CIN(result_1_2_carry), .A0(sts_desc_sent[1]), .B0(sts_desc_skipped[1]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[1]), .B1(sts_session[1]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_1_3_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_1_4 (
+        .CIN(result_1_3_carry), .A0(sts_domain_status[1]), .B0(sts_ht_status[1]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[1]), .S1(), .COUT());
+    wire result_2_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_2_0 (
+        .CIN(1'b0), .A0(word[2]), .B0(adc_rdata[2]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[2]), .B1(sram_rdata[2]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_2_0_carry));
+    wire result_2_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_2_1 (
+        .CIN(result_2_0_carry), .A0(mon_rdata[2]), .B0(sts_id[2]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[2]), .B1(sts_rx_dropped[2]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_2_1_carry));
+    wire result_2_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_2_2 (
+        .CIN(result_2_1_carry), .A0(sts_tx_frames[2]), .B0(sts_requests[2]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[2]), .B1(sts_fe_spi_status[2]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_2_2_carry));
+    wire result_2_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_2_3 (
+        .CIN(result_2_2_carry), .A0(sts_desc_sent[2]), .B0(sts_desc_skipped[2]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[2]), .B1(sts_session[2]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_2_3_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_2_4 (
+        .CIN(result_2_3_carry), .A0(sts_domain_status[2]), .B0(sts_ht_status[2]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[2]), .S1(), .COUT());
+    wire result_3_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_3_0 (
+        .CIN(1'b0), .A0(word[3]), .B0(adc_rdata[3]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[3]), .B1(sram_rdata[3]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_3_0_carry));
+    wire result_3_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_3_1 (
+        .CIN(result_3_0_carry), .A0(mon_rdata[3]), .B0(sts_id[3]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[3]), .B1(sts_rx_dropped[3]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_3_1_carry));
+    wire result_3_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_3_2 (
+        .CIN(result_3_1_carry), .A0(sts_tx_frames[3]), .B0(sts_requests[3]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[3]), .B1(sts_fe_spi_status[3]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_3_2_carry));
+    wire result_3_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_3_3 (
+        .CIN(result_3_2_carry), .A0(sts_desc_sent[3]), .B0(sts_desc_skipped[3]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[3]), .B1(sts_session[3]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_3_3_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_3_4 (
+        .CIN(result_3_3_carry), .A0(sts_domain_status[3]), .B0(1'b0), .C0(source_odd), .D0(source_pair[8]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[3]), .S1(), .COUT());
+    wire result_4_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_4_0 (
+        .CIN(1'b0), .A0(word[4]), .B0(adc_rdata[4]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[4]), .B1(sram_rdata[4]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_4_0_carry));
+    wire result_4_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_4_1 (
+        .CIN(result_4_0_carry), .A0(mon_rdata[4]), .B0(sts_id[4]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[4]), .B1(sts_rx_dropped[4]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_4_1_carry));
+    wire result_4_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_4_2 (
+        .CIN(result_4_1_carry), .A0(sts_tx_frames[4]), .B0(sts_requests[4]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[4]), .B1(sts_fe_spi_status[4]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_4_2_carry));
+    wire result_4_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_4_3 (
+        .CIN(result_4_2_carry), .A0(sts_desc_sent[4]), .B0(sts_desc_skipped[4]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[4]), .B1(sts_session[4]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_4_3_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_4_4 (
+        .CIN(result_4_3_carry), .A0(sts_domain_status[4]), .B0(1'b0), .C0(source_odd), .D0(source_pair[8]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[4]), .S1(), .COUT());
+    wire result_5_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_5_0 (
+        .CIN(1'b0), .A0(word[5]), .B0(adc_rdata[5]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[5]), .B1(sram_rdata[5]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_5_0_carry));
+    wire result_5_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_5_1 (
+        .CIN(result_5_0_carry), .A0(mon_rdata[5]), .B0(sts_id[5]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[5]), .B1(sts_rx_dropped[5]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_5_1_carry));
+    wire result_5_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_5_2 (
+        .CIN(result_5_1_carry), .A0(sts_tx_frames[5]), .B0(sts_requests[5]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[5]), .B1(sts_fe_spi_status[5]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_5_2_carry));
+    wire result_5_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_5_3 (
+        .CIN(result_5_2_carry), .A0(sts_desc_sent[5]), .B0(sts_desc_skipped[5]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[5]), .B1(sts_session[5]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_5_3_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_5_4 (
+        .CIN(result_5_3_carry), .A0(sts_domain_status[5]), .B0(1'b0), .C0(source_odd), .D0(source_pair[8]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[5]), .S1(), .COUT());
+    wire result_6_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_6_0 (
+        .CIN(1'b0), .A0(word[6]), .B0(adc_rdata[6]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[6]), .B1(sram_rdata[6]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_6_0_carry));
+    wire result_6_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_6_1 (
+        .CIN(result_6_0_carry), .A0(mon_rdata[6]), .B0(sts_id[6]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[6]), .B1(sts_rx_dropped[6]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_6_1_carry));
+    wire result_6_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_6_2 (
+        .CIN(result_6_1_carry), .A0(sts_tx_frames[6]), .B0(sts_requests[6]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[6]), .B1(sts_fe_spi_status[6]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_6_2_carry));
+    wire result_6_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_6_3 (
+        .CIN(result_6_2_carry), .A0(sts_desc_sent[6]), .B0(sts_desc_skipped[6]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[6]), .B1(sts_session[6]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_6_3_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_6_4 (
+        .CIN(result_6_3_carry), .A0(sts_domain_status[6]), .B0(1'b0), .C0(source_odd), .D0(source_pair[8]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[6]), .S1(), .COUT());
+    wire result_7_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_7_0 (
+        .CIN(1'b0), .A0(word[7]), .B0(adc_rdata[7]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[7]), .B1(sram_rdata[7]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_7_0_carry));
+    wire result_7_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_7_1 (
+        .CIN(result_7_0_carry), .A0(mon_rdata[7]), .B0(sts_id[7]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[7]), .B1(sts_rx_dropped[7]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_7_1_carry));
+    wire result_7_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_7_2 (
+        .CIN(result_7_1_carry), .A0(sts_tx_frames[7]), .B0(sts_requests[7]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[7]), .B1(sts_fe_spi_status[7]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_7_2_carry));
+    wire result_7_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_7_3 (
+        .CIN(result_7_2_carry), .A0(sts_desc_sent[7]), .B0(sts_desc_skipped[7]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[7]), .B1(sts_session[7]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_7_3_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_7_4 (
+        .CIN(result_7_3_carry), .A0(sts_domain_status[7]), .B0(1'b0), .C0(source_odd), .D0(source_pair[8]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[7]), .S1(), .COUT());
+    wire result_8_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_8_0 (
+        .CIN(1'b0), .A0(word[8]), .B0(adc_rdata[8]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[8]), .B1(sram_rdata[8]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_8_0_carry));
+    wire result_8_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_8_1 (
+        .CIN(result_8_0_carry), .A0(mon_rdata[8]), .B0(sts_id[8]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[8]), .B1(sts_rx_dropped[8]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_8_1_carry));
+    wire result_8_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_8_2 (
+        .CIN(result_8_1_carry), .A0(sts_tx_frames[8]), .B0(sts_requests[8]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[8]), .B1(sts_fe_spi_status[8]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_8_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_8_3 (
+        .CIN(result_8_2_carry), .A0(sts_desc_sent[8]), .B0(sts_desc_skipped[8]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[8]), .B1(sts_session[8]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[8]), .COUT());
+    wire result_9_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_9_0 (
+        .CIN(1'b0), .A0(word[9]), .B0(adc_rdata[9]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[9]), .B1(sram_rdata[9]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_9_0_carry));
+    wire result_9_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_9_1 (
+        .CIN(result_9_0_carry), .A0(mon_rdata[9]), .B0(sts_id[9]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[9]), .B1(sts_rx_dropped[9]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_9_1_carry));
+    wire result_9_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_9_2 (
+        .CIN(result_9_1_carry), .A0(sts_tx_frames[9]), .B0(sts_requests[9]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[9]), .B1(sts_fe_spi_status[9]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_9_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_9_3 (
+        .CIN(result_9_2_carry), .A0(sts_desc_sent[9]), .B0(sts_desc_skipped[9]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[9]), .B1(sts_session[9]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[9]), .COUT());
+    wire result_10_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_10_0 (
+        .CIN(1'b0), .A0(word[10]), .B0(adc_rdata[10]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[10]), .B1(sram_rdata[10]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_10_0_carry));
+    wire result_10_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_10_1 (
+        .CIN(result_10_0_carry), .A0(mon_rdata[10]), .B0(sts_id[10]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[10]), .B1(sts_rx_dropped[10]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_10_1_carry));
+    wire result_10_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_10_2 (
+        .CIN(result_10_1_carry), .A0(sts_tx_frames[10]), .B0(sts_requests[10]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[10]), .B1(sts_fe_spi_status[10]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_10_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_10_3 (
+        .CIN(result_10_2_carry), .A0(sts_desc_sent[10]), .B0(sts_desc_skipped[10]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[10]), .B1(sts_session[10]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[10]), .COUT());
+    wire result_11_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_11_0 (
+        .CIN(1'b0), .A0(word[11]), .B0(adc_rdata[11]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[11]), .B1(sram_rdata[11]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_11_0_carry));
+    wire result_11_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_11_1 (
+        .CIN(result_11_0_carry), .A0(mon_rdata[11]), .B0(sts_id[11]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[11]), .B1(sts_rx_dropped[11]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_11_1_carry));
+    wire result_11_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_11_2 (
+        .CIN(result_11_1_carry), .A0(sts_tx_frames[11]), .B0(sts_requests[11]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[11]), .B1(sts_fe_spi_status[11]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_11_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_11_3 (
+        .CIN(result_11_2_carry), .A0(sts_desc_sent[11]), .B0(sts_desc_skipped[11]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[11]), .B1(sts_session[11]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[11]), .COUT());
+    wire result_12_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_12_0 (
+        .CIN(1'b0), .A0(word[12]), .B0(adc_rdata[12]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[12]), .B1(sram_rdata[12]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_12_0_carry));
+    wire result_12_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_12_1 (
+        .CIN(result_12_0_carry), .A0(mon_rdata[12]), .B0(sts_id[12]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[12]), .B1(sts_rx_dropped[12]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_12_1_carry));
+    wire result_12_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_12_2 (
+        .CIN(result_12_1_carry), .A0(sts_tx_frames[12]), .B0(sts_requests[12]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[12]), .B1(sts_fe_spi_status[12]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_12_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_12_3 (
+        .CIN(result_12_2_carry), .A0(sts_desc_sent[12]), .B0(sts_desc_skipped[12]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[12]), .B1(sts_session[12]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[12]), .COUT());
+    wire result_13_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_13_0 (
+        .CIN(1'b0), .A0(word[13]), .B0(adc_rdata[13]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[13]), .B1(sram_rdata[13]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_13_0_carry));
+    wire result_13_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_13_1 (
+        .CIN(result_13_0_carry), .A0(mon_rdata[13]), .B0(sts_id[13]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[13]), .B1(sts_rx_dropped[13]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_13_1_carry));
+    wire result_13_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_13_2 (
+        .CIN(result_13_1_carry), .A0(sts_tx_frames[13]), .B0(sts_requests[13]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[13]), .B1(sts_fe_spi_status[13]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_13_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_13_3 (
+        .CIN(result_13_2_carry), .A0(sts_desc_sent[13]), .B0(sts_desc_skipped[13]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[13]), .B1(sts_session[13]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[13]), .COUT());
+    wire result_14_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_14_0 (
+        .CIN(1'b0), .A0(word[14]), .B0(adc_rdata[14]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[14]), .B1(sram_rdata[14]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_14_0_carry));
+    wire result_14_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_14_1 (
+        .CIN(result_14_0_carry), .A0(mon_rdata[14]), .B0(sts_id[14]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[14]), .B1(sts_rx_dropped[14]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_14_1_carry));
+    wire result_14_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_14_2 (
+        .CIN(result_14_1_carry), .A0(sts_tx_frames[14]), .B0(sts_requests[14]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[14]), .B1(sts_fe_spi_status[14]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_14_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_14_3 (
+        .CIN(result_14_2_carry), .A0(sts_desc_sent[14]), .B0(sts_desc_skipped[14]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[14]), .B1(sts_session[14]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[14]), .COUT());
+    wire result_15_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_15_0 (
+        .CIN(1'b0), .A0(word[15]), .B0(adc_rdata[15]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[15]), .B1(sram_rdata[15]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_15_0_carry));
+    wire result_15_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_15_1 (
+        .CIN(result_15_0_carry), .A0(mon_rdata[15]), .B0(sts_id[15]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[15]), .B1(sts_rx_dropped[15]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_15_1_carry));
+    wire result_15_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_15_2 (
+        .CIN(result_15_1_carry), .A0(sts_tx_frames[15]), .B0(sts_requests[15]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[15]), .B1(sts_fe_spi_status[15]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_15_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_15_3 (
+        .CIN(result_15_2_carry), .A0(sts_desc_sent[15]), .B0(sts_desc_skipped[15]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[15]), .B1(sts_session[15]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[15]), .COUT());
+    wire result_16_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_16_0 (
+        .CIN(1'b0), .A0(word[16]), .B0(adc_rdata[16]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[16]), .B1(sram_rdata[16]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_16_0_carry));
+    wire result_16_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_16_1 (
+        .CIN(result_16_0_carry), .A0(mon_rdata[16]), .B0(sts_id[16]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[16]), .B1(sts_rx_dropped[16]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_16_1_carry));
+    wire result_16_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_16_2 (
+        .CIN(result_16_1_carry), .A0(sts_tx_frames[16]), .B0(sts_requests[16]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[16]), .B1(sts_fe_spi_status[16]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_16_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_16_3 (
+        .CIN(result_16_2_carry), .A0(sts_desc_sent[16]), .B0(sts_desc_skipped[16]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[16]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[16]), .COUT());
+    wire result_17_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_17_0 (
+        .CIN(1'b0), .A0(word[17]), .B0(adc_rdata[17]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[17]), .B1(sram_rdata[17]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_17_0_carry));
+    wire result_17_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_17_1 (
+        .CIN(result_17_0_carry), .A0(mon_rdata[17]), .B0(sts_id[17]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[17]), .B1(sts_rx_dropped[17]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_17_1_carry));
+    wire result_17_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_17_2 (
+        .CIN(result_17_1_carry), .A0(sts_tx_frames[17]), .B0(sts_requests[17]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[17]), .B1(sts_fe_spi_status[17]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_17_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_17_3 (
+        .CIN(result_17_2_carry), .A0(sts_desc_sent[17]), .B0(sts_desc_skipped[17]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[17]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[17]), .COUT());
+    wire result_18_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_18_0 (
+        .CIN(1'b0), .A0(word[18]), .B0(adc_rdata[18]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[18]), .B1(sram_rdata[18]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_18_0_carry));
+    wire result_18_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_18_1 (
+        .CIN(result_18_0_carry), .A0(mon_rdata[18]), .B0(sts_id[18]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[18]), .B1(sts_rx_dropped[18]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_18_1_carry));
+    wire result_18_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_18_2 (
+        .CIN(result_18_1_carry), .A0(sts_tx_frames[18]), .B0(sts_requests[18]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[18]), .B1(sts_fe_spi_status[18]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_18_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_18_3 (
+        .CIN(result_18_2_carry), .A0(sts_desc_sent[18]), .B0(sts_desc_skipped[18]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[18]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[18]), .COUT());
+    wire result_19_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_19_0 (
+        .CIN(1'b0), .A0(word[19]), .B0(adc_rdata[19]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[19]), .B1(sram_rdata[19]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_19_0_carry));
+    wire result_19_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_19_1 (
+        .CIN(result_19_0_carry), .A0(mon_rdata[19]), .B0(sts_id[19]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[19]), .B1(sts_rx_dropped[19]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_19_1_carry));
+    wire result_19_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_19_2 (
+        .CIN(result_19_1_carry), .A0(sts_tx_frames[19]), .B0(sts_requests[19]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[19]), .B1(sts_fe_spi_status[19]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_19_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_19_3 (
+        .CIN(result_19_2_carry), .A0(sts_desc_sent[19]), .B0(sts_desc_skipped[19]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[19]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[19]), .COUT());
+    wire result_20_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_20_0 (
+        .CIN(1'b0), .A0(word[20]), .B0(adc_rdata[20]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[20]), .B1(sram_rdata[20]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_20_0_carry));
+    wire result_20_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_20_1 (
+        .CIN(result_20_0_carry), .A0(mon_rdata[20]), .B0(sts_id[20]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[20]), .B1(sts_rx_dropped[20]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_20_1_carry));
+    wire result_20_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_20_2 (
+        .CIN(result_20_1_carry), .A0(sts_tx_frames[20]), .B0(sts_requests[20]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[20]), .B1(sts_fe_spi_status[20]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_20_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_20_3 (
+        .CIN(result_20_2_carry), .A0(sts_desc_sent[20]), .B0(sts_desc_skipped[20]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[20]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[20]), .COUT());
+    wire result_21_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_21_0 (
+        .CIN(1'b0), .A0(word[21]), .B0(adc_rdata[21]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[21]), .B1(sram_rdata[21]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_21_0_carry));
+    wire result_21_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_21_1 (
+        .CIN(result_21_0_carry), .A0(mon_rdata[21]), .B0(sts_id[21]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[21]), .B1(sts_rx_dropped[21]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_21_1_carry));
+    wire result_21_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_21_2 (
+        .CIN(result_21_1_carry), .A0(sts_tx_frames[21]), .B0(sts_requests[21]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[21]), .B1(sts_fe_spi_status[21]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_21_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_21_3 (
+        .CIN(result_21_2_carry), .A0(sts_desc_sent[21]), .B0(sts_desc_skipped[21]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[21]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[21]), .COUT());
+    wire result_22_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_22_0 (
+        .CIN(1'b0), .A0(word[22]), .B0(adc_rdata[22]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[22]), .B1(sram_rdata[22]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_22_0_carry));
+    wire result_22_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_22_1 (
+        .CIN(result_22_0_carry), .A0(mon_rdata[22]), .B0(sts_id[22]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[22]), .B1(sts_rx_dropped[22]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_22_1_carry));
+    wire result_22_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_22_2 (
+        .CIN(result_22_1_carry), .A0(sts_tx_frames[22]), .B0(sts_requests[22]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[22]), .B1(sts_fe_spi_status[22]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_22_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_22_3 (
+        .CIN(result_22_2_carry), .A0(sts_desc_sent[22]), .B0(sts_desc_skipped[22]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[22]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[22]), .COUT());
+    wire result_23_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_23_0 (
+        .CIN(1'b0), .A0(word[23]), .B0(adc_rdata[23]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[23]), .B1(sram_rdata[23]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_23_0_carry));
+    wire result_23_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_23_1 (
+        .CIN(result_23_0_carry), .A0(mon_rdata[23]), .B0(sts_id[23]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[23]), .B1(sts_rx_dropped[23]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_23_1_carry));
+    wire result_23_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_23_2 (
+        .CIN(result_23_1_carry), .A0(sts_tx_frames[23]), .B0(sts_requests[23]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[23]), .B1(sts_fe_spi_status[23]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_23_2_carry));
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_23_3 (
+        .CIN(result_23_2_carry), .A0(sts_desc_sent[23]), .B0(sts_desc_skipped[23]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_fe_spi_read[23]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[23]), .COUT());
+    wire result_24_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_24_0 (
+        .CIN(1'b0), .A0(word[24]), .B0(adc_rdata[24]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[24]), .B1(sram_rdata[24]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_24_0_carry));
+    wire result_24_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_24_1 (
+        .CIN(result_24_0_carry), .A0(mon_rdata[24]), .B0(sts_id[24]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[24]), .B1(sts_rx_dropped[24]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_24_1_carry));
+    wire result_24_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_24_2 (
+        .CIN(result_24_1_carry), .A0(sts_tx_frames[24]), .B0(sts_requests[24]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[24]), .B1(sts_fe_spi_status[24]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_24_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_24_3 (
+        .CIN(result_24_2_carry), .A0(sts_desc_sent[24]), .B0(sts_desc_skipped[24]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[24]), .S1(), .COUT());
+    wire result_25_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_25_0 (
+        .CIN(1'b0), .A0(word[25]), .B0(adc_rdata[25]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[25]), .B1(sram_rdata[25]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_25_0_carry));
+    wire result_25_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_25_1 (
+        .CIN(result_25_0_carry), .A0(mon_rdata[25]), .B0(sts_id[25]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[25]), .B1(sts_rx_dropped[25]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_25_1_carry));
+    wire result_25_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_25_2 (
+        .CIN(result_25_1_carry), .A0(sts_tx_frames[25]), .B0(sts_requests[25]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[25]), .B1(sts_fe_spi_status[25]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_25_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_25_3 (
+        .CIN(result_25_2_carry), .A0(sts_desc_sent[25]), .B0(sts_desc_skipped[25]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[25]), .S1(), .COUT());
+    wire result_26_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_26_0 (
+        .CIN(1'b0), .A0(word[26]), .B0(adc_rdata[26]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[26]), .B1(sram_rdata[26]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_26_0_carry));
+    wire result_26_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_26_1 (
+        .CIN(result_26_0_carry), .A0(mon_rdata[26]), .B0(sts_id[26]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[26]), .B1(sts_rx_dropped[26]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_26_1_carry));
+    wire result_26_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_26_2 (
+        .CIN(result_26_1_carry), .A0(sts_tx_frames[26]), .B0(sts_requests[26]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[26]), .B1(sts_fe_spi_status[26]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_26_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_26_3 (
+        .CIN(result_26_2_carry), .A0(sts_desc_sent[26]), .B0(sts_desc_skipped[26]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[26]), .S1(), .COUT());
+    wire result_27_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_27_0 (
+        .CIN(1'b0), .A0(word[27]), .B0(adc_rdata[27]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[27]), .B1(sram_rdata[27]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_27_0_carry));
+    wire result_27_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_27_1 (
+        .CIN(result_27_0_carry), .A0(mon_rdata[27]), .B0(sts_id[27]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[27]), .B1(sts_rx_dropped[27]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_27_1_carry));
+    wire result_27_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_27_2 (
+        .CIN(result_27_1_carry), .A0(sts_tx_frames[27]), .B0(sts_requests[27]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[27]), .B1(sts_fe_spi_status[27]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_27_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_27_3 (
+        .CIN(result_27_2_carry), .A0(sts_desc_sent[27]), .B0(sts_desc_skipped[27]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[27]), .S1(), .COUT());
+    wire result_28_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_28_0 (
+        .CIN(1'b0), .A0(word[28]), .B0(adc_rdata[28]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[28]), .B1(sram_rdata[28]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_28_0_carry));
+    wire result_28_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_28_1 (
+        .CIN(result_28_0_carry), .A0(mon_rdata[28]), .B0(sts_id[28]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[28]), .B1(sts_rx_dropped[28]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_28_1_carry));
+    wire result_28_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_28_2 (
+        .CIN(result_28_1_carry), .A0(sts_tx_frames[28]), .B0(sts_requests[28]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[28]), .B1(sts_fe_spi_status[28]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_28_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_28_3 (
+        .CIN(result_28_2_carry), .A0(sts_desc_sent[28]), .B0(sts_desc_skipped[28]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[28]), .S1(), .COUT());
+    wire result_29_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_29_0 (
+        .CIN(1'b0), .A0(word[29]), .B0(adc_rdata[29]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[29]), .B1(sram_rdata[29]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_29_0_carry));
+    wire result_29_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_29_1 (
+        .CIN(result_29_0_carry), .A0(mon_rdata[29]), .B0(sts_id[29]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[29]), .B1(sts_rx_dropped[29]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_29_1_carry));
+    wire result_29_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_29_2 (
+        .CIN(result_29_1_carry), .A0(sts_tx_frames[29]), .B0(sts_requests[29]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[29]), .B1(sts_fe_spi_status[29]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_29_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_29_3 (
+        .CIN(result_29_2_carry), .A0(sts_desc_sent[29]), .B0(sts_desc_skipped[29]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[29]), .S1(), .COUT());
+    wire result_30_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_30_0 (
+        .CIN(1'b0), .A0(word[30]), .B0(adc_rdata[30]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[30]), .B1(sram_rdata[30]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_30_0_carry));
+    wire result_30_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_30_1 (
+        .CIN(result_30_0_carry), .A0(mon_rdata[30]), .B0(sts_id[30]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[30]), .B1(sts_rx_dropped[30]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_30_1_carry));
+    wire result_30_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_30_2 (
+        .CIN(result_30_1_carry), .A0(sts_tx_frames[30]), .B0(sts_requests[30]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[30]), .B1(sts_fe_spi_status[30]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_30_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_30_3 (
+        .CIN(result_30_2_carry), .A0(sts_desc_sent[30]), .B0(sts_desc_skipped[30]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[30]), .S1(), .COUT());
+    wire result_31_0_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_31_0 (
+        .CIN(1'b0), .A0(word[31]), .B0(adc_rdata[31]), .C0(source_odd), .D0(source_pair[0]),
+        .A1(sys_rdata[31]), .B1(sram_rdata[31]), .C1(source_odd), .D1(source_pair[1]),
+        .S0(), .S1(), .COUT(result_31_0_carry));
+    wire result_31_1_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_31_1 (
+        .CIN(result_31_0_carry), .A0(mon_rdata[31]), .B0(sts_id[31]), .C0(source_odd), .D0(source_pair[2]),
+        .A1(sts_rx_frames[31]), .B1(sts_rx_dropped[31]), .C1(source_odd), .D1(source_pair[3]),
+        .S0(), .S1(), .COUT(result_31_1_carry));
+    wire result_31_2_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_31_2 (
+        .CIN(result_31_1_carry), .A0(sts_tx_frames[31]), .B0(sts_requests[31]), .C0(source_odd), .D0(source_pair[4]),
+        .A1(sts_ht_swaps[31]), .B1(sts_fe_spi_status[31]), .C1(source_odd), .D1(source_pair[5]),
+        .S0(), .S1(), .COUT(result_31_2_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_31_3 (
+        .CIN(result_31_2_carry), .A0(sts_desc_sent[31]), .B0(sts_desc_skipped[31]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[31]), .S1(), .COUT());
+`else
+    reg [31:0] result_or;
+
+    always @(*) begin
+        result_or = 32'd0;
+        result_or[31:0] = result_or[31:0] | (word & {32{source_pair[0] & !source_odd}});
+        result_or[31:0] = result_or[31:0] | (adc_rdata & {32{source_pair[0] & source_odd}});
+        result_or[31:0] = result_or[31:0] | (sys_rdata & {32{source_pair[1] & !source_odd}});
+        result_or[31:0] = result_or[31:0] | (sram_rdata & {32{source_pair[1] & source_odd}});
+        result_or[31:0] = result_or[31:0] | (mon_rdata & {32{source_pair[2] & !source_odd}});
+        result_or[31:0] = result_or[31:0] | (sts_id & {32{source_pair[2] & source_odd}});
+        result_or[31:0] = result_or[31:0] | (sts_rx_frames & {32{source_pair[3] & !source_odd}});
+        result_or[31:0] = result_or[31:0] | (sts_rx_dropped & {32{source_pair[3] & source_odd}});
+        result_or[31:0] = result_or[31:0] | (sts_tx_frames & {32{source_pair[4] & !source_odd}});
+        result_or[31:0] = result_or[31:0] | (sts_requests & {32{source_pair[4] & source_odd}});
+        result_or[31:0] = result_or[31:0] | (sts_ht_swaps & {32{source_pair[5] & !source_odd}});
+        result_or[31:0] = result_or[31:0] | (sts_fe_spi_status & {32{source_pair[5] & source_odd}});
+        result_or[31:0] = result_or[31:0] | (sts_desc_sent & {32{source_pair[6] & !source_odd}});
+        result_or[31:0] = result_or[31:0] | (sts_desc_skipped & {32{source_pair[6] & source_odd}});
+        result_or[23:0] = result_or[23:0] | (sts_fe_spi_read & {24{source_pair[7] & !source_odd}});
+        result_or[15:0] = result_or[15:0] | (sts_session & {16{source_pair[7] & source_odd}});
+        result_or[7:0] = result_or[7:0] | (sts_domain_status & {8{source_pair[8] & !source_odd}});
+        result_or[2:0] = result_or[2:0] | (sts_ht_status & {3{source_pair[8] & source_odd}});
+        result_or[0:0] = result_or[0:0] | (sts_ht_live & {1{source_pair[9] & !source_odd}});
+    end
+
+    assign result = result_or;
+`endif
+
+    // access, decided from the entry and carried out a cycle later
+    localparam [3:0] A_OK      = 4'd0;
+    localparam [3:0] A_ERROR   = 4'd1;
+    localparam [3:0] A_BUSY    = 4'd2;
+    localparam [3:0] A_VALUE   = 4'd3;
+    localparam [3:0] A_STORE   = 4'd4;
+    localparam [3:0] A_STATUS  = 4'd5;
+    localparam [3:0] A_READ    = 4'd6;
+    localparam [3:0] A_SEND    = 4'd7;
+    localparam [3:0] A_COMMAND = 4'd8;
+    localparam [3:0] A_SOFT    = 4'd9;
+
+    reg [3:0] action;
+    always @(*) begin
+        if (!entry_hit || !accepted)
+            action = A_ERROR;
+        else if (entry_rw)
+            action = acc_write ? A_STORE : A_VALUE;
+        else if (entry_ro)
+            action = acc_write ? A_OK : entry_domain[0] ? A_STATUS : A_READ;
+        else if (!acc_write || !acc_wdata[0])
+            action = A_OK;
+        else if (!entry_domain[0])
+            action = A_SEND;
+        else if (entry_cmdb && refused)
+            action = A_BUSY;
+        else if (entry_index == 7'd0)
+            action = A_SOFT;
+        else
+            action = A_COMMAND;
+    end
+
+    localparam [3:0] P_IDLE  = 4'd0;
+    localparam [3:0] P_FETCH = 4'd1;
+    localparam [3:0] P_TAKE  = 4'd2;
+    localparam [3:0] P_EXEC  = 4'd3;
+    localparam [3:0] P_ACT   = 4'd4;
+    localparam [3:0] P_HOLD  = 4'd5;
+    localparam [3:0] P_WAIT  = 4'd6;
+    localparam [3:0] P_READ  = 4'd7;
+    localparam [3:0] P_COPY  = 4'd8;
+    localparam [3:0] P_LOAD  = 4'd9;
+    localparam [3:0] P_PAGE  = 4'd10;
+
+    reg [3:0] phase;
+    reg [3:0] plan;
+    reg [1:0] fetch_for;
+    reg [2:0] status;
+    reg [5:0] copy_slot;
+    integer n;
+
+    always @(posedge reg_clk)
+        if (phase == P_TAKE)
+            word <= loaded;
+
+    // An operation waits at most 15 ticks for a replay and its transfer at most 16, so the
+    // access ends before the time-out of reg_bus even when both run to their limit.
+    reg [3:0] hold_ticks;
+    always @(posedge reg_clk)
+        if (phase != P_HOLD)
+            hold_ticks <= 4'd0;
+        else if (tick)
+            hold_ticks <= hold_ticks + 4'd1;
 
     always @(posedge reg_clk or posedge reg_rst) begin
         if (reg_rst) begin
+            phase <= P_IDLE;
+            plan <= A_OK;
+            fetch_for <= FOR_ENTRY;
+            st_read <= 1'b0;
+            st_write <= 1'b0;
+            st_address <= 9'd0;
+            copying <= 1'b0;
             acc_done <= 1'b0;
-            waiting <= 1'b0;
-            waiting_read <= 1'b0;
-            captured <= 5'd0;
-            reg_cmd <= 0;
+            acc_status <= ST_OK;
+            acc_rdata <= 32'd0;
+            status <= ST_OK;
+            source_pair <= 10'd0;
+            source_odd <= 1'b0;
+            op_start <= 4'd0;
+            op_domain <= 4'd0;
+            op_kind <= KIND_WRITE;
+            op_index <= 7'd0;
+            reg_cmd <= 3'd0;
+            restart <= 1'b0;
+            copy_slot <= 6'd0;
         end else begin
             acc_done <= 1'b0;
-            reg_cmd <= 0;
-            if (acc_valid && acc_first)
-                captured <= 5'd0;
-            if (acc_valid) begin
-                acc_rdata <= 32'd0;
-                acc_status <= ST_OK;
-                if (!hit || (mirrored && !accept)) begin
-                    acc_done <= 1'b1;
-                    acc_status <= ST_ERROR;
-                end else if (to_domain) begin
-                    waiting <= 1'b1;
-                    waiting_read <= kind == 2'd2;
-                    if (kind == 2'd2)
-                        captured[domain] <= 1'b1;
-                end else begin
-                    acc_done <= 1'b1;
-                    if (!acc_write)
-                        acc_rdata <= kind == 2'd0 || kind == 2'd2 ? reg_read : 32'd0;
-                    else if (kind == 2'd1 && acc_wdata[0]) begin
-                        if (blocking && refused)
-                            acc_status <= ST_BUSY;
-                        else
-                            for (i = 0; i < REG_COMMANDS; i = i + 1)
-                                if (index == i[7:0])
-                                    reg_cmd[i] <= 1'b1;
+            st_read <= 1'b0;
+            st_write <= 1'b0;
+            op_start <= 4'd0;
+            reg_cmd <= 3'd0;
+            restart <= 1'b0;
+            case (phase)
+                P_IDLE:
+                    if (acc_valid) begin
+                        acc_rdata <= 32'd0;
+                        acc_status <= ST_OK;
+                        status <= ST_OK;
+                        phase <= P_PAGE;
                     end
-                end
-            end
-            if (waiting && mirror_done) begin
-                waiting <= 1'b0;
-                acc_done <= 1'b1;
-                acc_status <= mirror_error ? ST_ERROR : ST_OK;
-                acc_rdata <= waiting_read && !mirror_error ? mirror_data : 32'd0;
-            end
-        end
-    end
 
-    // stored values; configuration and SOFT_RESET set them
-    always @(posedge reg_clk) begin
-        if (soft_reset) begin
-            reg_values <= REG_RESET;
-            adc_values <= ADC_RESET;
-            sys_values <= SYS_RESET;
-            sram_values <= SRAM_RESET;
-            mon_values <= MON_RESET;
-        end else if (acc_valid && acc_write && hit && kind == 2'd0 && (!mirrored || accept)) begin
-            case (domain)
-                3'd0: reg_values[32*index +: 32] <= acc_wdata & mask;
-                3'd1: adc_values[32*index +: 32] <= acc_wdata & mask;
-                3'd2: sys_values[32*index +: 32] <= acc_wdata & mask;
-                3'd3: sram_values[32*index +: 32] <= acc_wdata & mask;
-                3'd4: mon_values[32*index +: 32] <= acc_wdata & mask;
-                default: ;
+                P_PAGE:
+                    if (found) begin
+                        st_read <= 1'b1;
+                        st_address <= {found_row, acc_addr[3:0]};
+                        fetch_for <= FOR_ENTRY;
+                        phase <= P_FETCH;
+                    end else begin
+                        acc_done <= 1'b1;
+                        acc_status <= ST_ERROR;
+                        phase <= P_IDLE;
+                    end
+
+                P_FETCH:
+                    phase <= P_LOAD;
+
+                P_LOAD:
+                    phase <= P_TAKE;
+
+                P_TAKE:
+                    case (fetch_for)
+                        FOR_ENTRY: phase <= P_EXEC;
+                        FOR_VALUE: phase <= P_READ;
+                        default: begin
+                            st_write <= 1'b1;
+                            st_address <= {3'd0, copy_slot};
+                            copy_slot <= copy_slot + 6'd1;
+                            phase <= P_COPY;
+                        end
+                    endcase
+
+                P_EXEC: begin
+                    plan <= action;
+                    op_index <= entry_index;
+                    op_domain <= entry_domain[4:1];
+                    phase <= P_ACT;
+                end
+
+                P_ACT: begin
+                    phase <= P_IDLE;
+                    st_address <= {2'd0, entry_index};
+                    case (plan)
+                        A_ERROR: begin
+                            acc_done <= 1'b1;
+                            acc_status <= ST_ERROR;
+                        end
+                        A_BUSY: begin
+                            acc_done <= 1'b1;
+                            acc_status <= ST_BUSY;
+                        end
+                        A_VALUE:
+                            if (op_domain == 4'd0) begin
+                                st_read <= 1'b1;
+                                fetch_for <= FOR_VALUE;
+                                source_pair[0] <= 1'b1;
+                                source_odd <= 1'b0;
+                                phase <= P_FETCH;
+                            end else begin
+                                op_kind <= KIND_VALUE;
+                                phase <= P_HOLD;
+                            end
+                        A_STORE: begin
+                            st_write <= 1'b1;
+                            op_kind <= KIND_WRITE;
+                            if (op_domain == 4'd0)
+                                acc_done <= 1'b1;
+                            else
+                                phase <= P_HOLD;
+                        end
+                        A_STATUS: begin
+                            case (entry_index)
+                                7'd0: begin source_pair[2] <= 1'b1; source_odd <= 1'b1; end
+                                7'd1: begin source_pair[3] <= 1'b1; source_odd <= 1'b0; end
+                                7'd2: begin source_pair[3] <= 1'b1; source_odd <= 1'b1; end
+                                7'd3: begin source_pair[4] <= 1'b1; source_odd <= 1'b0; end
+                                7'd4: begin source_pair[4] <= 1'b1; source_odd <= 1'b1; end
+                                7'd5: begin source_pair[5] <= 1'b1; source_odd <= 1'b0; end
+                                7'd6: begin source_pair[5] <= 1'b1; source_odd <= 1'b1; end
+                                7'd7: begin source_pair[6] <= 1'b1; source_odd <= 1'b0; end
+                                7'd8: begin source_pair[6] <= 1'b1; source_odd <= 1'b1; end
+                                7'd9: begin source_pair[7] <= 1'b1; source_odd <= 1'b0; end
+                                7'd10: begin source_pair[7] <= 1'b1; source_odd <= 1'b1; end
+                                7'd11: begin source_pair[8] <= 1'b1; source_odd <= 1'b0; end
+                                7'd12: begin source_pair[8] <= 1'b1; source_odd <= 1'b1; end
+                                7'd13: begin source_pair[9] <= 1'b1; source_odd <= 1'b0; end
+                                default: ;
+                            endcase
+                            phase <= P_READ;
+                        end
+                        A_READ: begin
+                            op_kind <= KIND_READ;
+                            phase <= P_HOLD;
+                        end
+                        A_SEND: begin
+                            op_kind <= KIND_CMD;
+                            phase <= P_HOLD;
+                        end
+                        A_COMMAND, A_SOFT: begin
+                            for (n = 0; n < 3; n = n + 1)
+                                if (entry_index == n[6:0])
+                                    reg_cmd[n] <= 1'b1;
+                            if (plan == A_SOFT) begin
+                                copying <= 1'b1;
+                                copy_slot <= 6'd0;
+                                phase <= P_COPY;
+                            end else begin
+                                acc_done <= 1'b1;
+                            end
+                        end
+                        default:
+                            acc_done <= 1'b1;
+                    endcase
+                end
+
+                // a domain being replayed takes the operation once it is loaded
+                P_HOLD:
+                    if (held_loaded && op_kind == KIND_VALUE) begin
+                        st_read <= 1'b1;
+                        fetch_for <= FOR_VALUE;
+                        source_pair[0] <= 1'b1;
+                        source_odd <= 1'b0;
+                        phase <= P_FETCH;
+                    end else if (held_loaded) begin
+                        op_start <= op_domain;
+                        phase <= P_WAIT;
+                    end else if (held_in_reset || hold_ticks == 4'd15) begin
+                        status <= op_kind == KIND_WRITE ? ST_OK : ST_ERROR;
+                        phase <= P_READ;
+                    end
+
+                P_WAIT:
+                    if (mirror_done) begin
+                        status <= mirror_error ? ST_ERROR : ST_OK;
+                        if (!mirror_error && op_kind == KIND_READ) begin
+                            if (op_domain[0]) begin source_pair[0] <= 1'b1; source_odd <= 1'b1; end
+                            if (op_domain[1]) begin source_pair[1] <= 1'b1; source_odd <= 1'b0; end
+                            if (op_domain[2]) begin source_pair[1] <= 1'b1; source_odd <= 1'b1; end
+                            if (op_domain[3]) begin source_pair[2] <= 1'b1; source_odd <= 1'b0; end
+                        end
+                        phase <= P_READ;
+                    end
+
+                P_READ: begin
+                    acc_done <= 1'b1;
+                    acc_status <= status;
+                    acc_rdata <= result;
+                    source_pair <= 10'd0;
+                    phase <= P_IDLE;
+                end
+
+                // soft reset copies each reset value to its slot
+                P_COPY:
+                    if (copy_slot == 6'd49) begin
+                        copying <= 1'b0;
+                        restart <= 1'b1;
+                        acc_done <= 1'b1;
+                        phase <= P_IDLE;
+                    end else begin
+                        st_read <= 1'b1;
+                        st_address <= {3'd1, copy_slot};
+                        fetch_for <= FOR_RESET;
+                        phase <= P_FETCH;
+                    end
+
+                default:
+                    phase <= P_IDLE;
             endcase
         end
     end
 
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire unused = &{1'b0, acc_first};
 
 endmodule
 

@@ -117,13 +117,151 @@ def width(bits):
     return "" if bits == 1 else f"[{bits - 1}:0] "
 
 
-def verilog(registers):
+ENTRY_HIT = 0
+ENTRY_DOMAIN = 1
+ENTRY_KIND = 6
+ENTRY_INDEX = 10
+ENTRY_TOP = 17
+KIND_BITS = {"rw": 0, "ro": 1, "cmd": 2, "cmdb": 2}
+LIVE_SLOTS = 64
+RESET_BASE = 64
+FIRST_ROW = 8
+TIMEOUT_TICKS = 16
+
+
+def plan(registers):
+    """Slots, indices, decode pages and the store image."""
     live = [r for r in registers if r["access"] != "ext"]
-    plan = {d: {"rw": [], "ro": [], "cmd": []} for d in DOMAINS}
+    soft = [r for r in live if r["name"] == "SOFT_RESET"]
+    if len(soft) != 1 or soft[0]["domain"] != "reg" or soft[0]["access"] != "cmd":
+        raise MapError("SOFT_RESET must be one cmd register of domain reg")
+    groups = {d: {"rw": [], "ro": [], "cmd": []} for d in DOMAINS}
+    # status words go widest first, so that the two words of a pair have the same bits
+    ordered = sorted(live, key=lambda r: (r["access"] != "ro", -r["bits"], r["address"]))
+    for d in DOMAINS:
+        for reg in ordered:
+            if reg["domain"] != d:
+                continue
+            kind = "cmd" if reg["access"] in ("cmd", "cmdb") else reg["access"]
+            reg["index"] = len(groups[d][kind])
+            groups[d][kind].append(reg)
+        if len(groups[d]["ro"]) > 128 or len(groups[d]["cmd"]) > 128:
+            raise MapError(f"domain {d}: more than 128 status or command registers")
+
+    # a domain's slots start at a multiple of their power-of-two count, so its copies decode
+    # the low index bits only
+    slot = 0
+    for d in sorted(MIRRORED, key=lambda d: -len(groups[d]["rw"])) + ["reg"]:
+        count = len(groups[d]["rw"])
+        if d != "reg" and count:
+            size = 1 << (count - 1).bit_length()
+            slot = -(-slot // size) * size
+        for reg in groups[d]["rw"]:
+            reg["index"] += slot
+        slot += count
+    if slot > LIVE_SLOTS:
+        raise MapError(f"{slot} rw slots, the store holds {LIVE_SLOTS}")
+
+    pages = sorted({r["address"] >> 4 for r in live})
+    rows = FIRST_ROW + len(pages)
+    depth = 512 if rows <= 32 else 1024
+    if rows > depth // 16:
+        raise MapError(f"{len(pages)} decode pages, the store holds {depth // 16 - FIRST_ROW}")
+    row_of = {page: FIRST_ROW + n for n, page in enumerate(pages)}
+
+    image = {}
+    for d in DOMAINS:
+        for reg in groups[d]["rw"]:
+            image[reg["index"]] = reg["reset"]
+            image[RESET_BASE + reg["index"]] = reg["reset"]
     for reg in live:
-        kind = "cmd" if reg["access"] in ("cmd", "cmdb") else reg["access"]
-        reg["index"] = len(plan[reg["domain"]][kind])
-        plan[reg["domain"]][kind].append(reg)
+        entry = 1 << ENTRY_HIT
+        entry |= 1 << (ENTRY_DOMAIN + DOMAINS.index(reg["domain"]))
+        entry |= 1 << (ENTRY_KIND + KIND_BITS[reg["access"]])
+        if reg["access"] == "cmdb":
+            entry |= 1 << (ENTRY_KIND + 3)
+        entry |= reg["index"] << ENTRY_INDEX
+        entry |= (reg["bits"] - 1) << ENTRY_TOP
+        image[16 * row_of[reg["address"] >> 4] + (reg["address"] & 15)] = entry
+    return live, groups, row_of, depth, image, soft[0], slot
+
+
+def lut_init(function):
+    """INIT of a LUT4 over inputs A (bit 0) to D (bit 3)."""
+    return sum(function(i & 1, i >> 1 & 1, i >> 2 & 1, i >> 3 & 1) << i for i in range(16))
+
+
+def pick(a, b, c, d):
+    return d & (b if c else a)
+
+
+CARRY_OR = lut_init(lambda a, b, c, d: 1 - pick(a, b, c, d))
+CARRY_LAST = lut_init(pick)
+
+
+def selection(name, words, pair, odd, explain=False):
+    """Wire name[31:0] to word (2 pair + odd) of words [(expression, bits)], or 0 when no pair is set.
+
+    In synthesis each bit is a carry chain: every half of a CCU2C picks one of two words and the
+    carry ORs the halves, because at most one pair is set."""
+    out = []
+    if explain:
+        out += ["    // In synthesis each bit of a selection is a chain of CCU2C halves, each of which picks",
+                "    // the bit of one pair. The carry ORs the halves, which is exact because one pair at most",
+                "    // is selected, and the last half adds its own bit by XOR for the same reason. Simulation",
+                "    // of the RTL uses the AND-OR below, and tb/regbus runs the netlist as well."]
+    out += ["`ifdef SYNTHESIS"]
+    for bit in range(32):
+        halves = []
+        for j in range(0, len(words), 2):
+            low = f"{words[j][0]}[{bit}]" if words[j][1] > bit else None
+            high = None
+            if j + 1 < len(words) and words[j + 1][1] > bit:
+                high = f"{words[j + 1][0]}[{bit}]"
+            if low or high:
+                halves.append((low or "1'b0", high or "1'b0", f"{pair}[{j // 2}]"))
+        if not halves:
+            out.append(f"    assign {name}[{bit}] = 1'b0;")
+            continue
+        carry = "1'b0"
+        for n in range(0, len(halves), 2):
+            cell = f"{name}_{bit}_{n // 2}"
+            pins = []
+            inits = []
+            for h in (0, 1):
+                if n + h < len(halves):
+                    a, b, d = halves[n + h]
+                    pins.append(f".A{h}({a}), .B{h}({b}), .C{h}({odd}), .D{h}({d})")
+                    inits.append(CARRY_LAST if n + h == len(halves) - 1 else CARRY_OR)
+                else:
+                    pins.append(f".A{h}(1'b0), .B{h}(1'b0), .C{h}(1'b0), .D{h}(1'b0)")
+                    inits.append(0)
+            last = n + 2 >= len(halves)
+            result = f"{name}[{bit}]" if last else ""
+            sums = (f".S0({result}), .S1()" if len(halves) - n == 1 else f".S0(), .S1({result})") if last \
+                else ".S0(), .S1()"
+            carry_out = "" if last else f"{cell}_carry"
+            if not last:
+                out.append(f"    wire {cell}_carry;")
+            out.append(f"    CCU2C #(.INIT0(16'h{inits[0]:04x}), .INIT1(16'h{inits[1]:04x}), "
+                       f".INJECT1_0(\"NO\"), .INJECT1_1(\"NO\")) {cell} (")
+            out.append(f"        .CIN({carry}), {pins[0]},")
+            out.append(f"        {pins[1]},")
+            out.append(f"        {sums}, .COUT({carry_out}));")
+            carry = f"{cell}_carry"
+    out += ["`else", f"    reg [31:0] {name}_or;", "", "    always @(*) begin", f"        {name}_or = 32'd0;"]
+    for j, (value, bits) in enumerate(words):
+        select = f"{pair}[{j // 2}] & {'' if j % 2 else '!'}{odd}"
+        out.append(f"        {name}_or[{bits - 1}:0] = {name}_or[{bits - 1}:0] | ({value} & {{{bits}{{{select}}}}});")
+    out += ["    end", "", f"    assign {name} = {name}_or;", "`endif", ""]
+    return out
+
+
+def verilog(registers):
+    live, groups, row_of, depth, image, soft, slot_end = plan(registers)
+    address_bits = depth.bit_length() - 1
+    row_bits = address_bits - 4
+    pad = address_bits - 6
 
     out = [f"// {GENERATED}", "`default_nettype none", "", "module regs_file ("]
     ports = [
@@ -151,248 +289,543 @@ def verilog(registers):
     out += [");", ""]
 
     out += [
-        "    // values sit in 32-bit slots and each register uses only its own bits",
-        "    /* verilator lint_off UNUSEDSIGNAL */",
-        "",
         "    localparam [2:0] ST_OK    = 3'd0;",
         "    localparam [2:0] ST_BUSY  = 3'd2;",
         "    localparam [2:0] ST_ERROR = 3'd3;",
         "",
-        "    // decode",
-        "    reg        hit;",
-        "    reg [2:0]  domain;",
-        "    reg [1:0]  kind;",
-        "    reg        blocking;",
-        "    reg [7:0]  index;",
-        "    reg [31:0] mask;",
+        "    localparam [1:0] KIND_WRITE = 2'd0;",
+        "    localparam [1:0] KIND_CMD   = 2'd1;",
+        "    localparam [1:0] KIND_READ  = 2'd2;",
+        "    localparam [1:0] KIND_VALUE = 2'd3;",
+        "",
+        "    localparam [1:0] FOR_ENTRY = 2'd0;",
+        "    localparam [1:0] FOR_VALUE = 2'd1;",
+        "    localparam [1:0] FOR_RESET = 2'd2;",
+        "",
+    ]
+
+    # store
+    out += [
+        f"    // store with the live rw values at 0, their reset values at {RESET_BASE} and the decode from {16 * FIRST_ROW}",
+        "    (* no_rw_check *)",
+        f"    reg  [31:0] store [0:{depth - 1}];",
+        "    reg         st_read;",
+        "    reg         st_write;",
+        f"    reg  [{address_bits - 1}:0]  st_address;",
+        "    reg  [31:0] st_data;",
+        "    reg  [31:0] st_q;",
+        "    reg  [5:0]  fetch_slot;",
+        f"    wire [{len(MIRRORED) - 1}:0] grant;",
+        "    integer k;",
+        "",
+        "    initial begin",
+        f"        for (k = 0; k < {depth}; k = k + 1)",
+        "            store[k] = 32'd0;",
+    ]
+    for address in sorted(image):
+        if image[address]:
+            out.append(f"        store[{address}] = 32'h{image[address]:08x};")
+    out += [
+        "    end",
+        "",
+        "    // The store is read in every cycle, by the access or else by a copy, and each reader takes",
+        "    // its word from loaded two cycles later. loaded sits beside the block RAM because the",
+        "    // clock-to-output time of a DP16KD without output register leaves little of the cycle.",
+        "    // No word is read in the cycle that writes it, so Yosys is told not to build a bypass.",
+        f"    wire [{address_bits - 1}:0]  read_address = st_read ? st_address : {{{pad}'d0, fetch_slot}};",
+        "    reg  [31:0] loaded;",
+        "",
+        "    always @(posedge reg_clk) begin",
+        "        if (st_write)",
+        "            store[st_address] <= st_data;",
+        "        st_q <= store[read_address];",
+        "        loaded <= st_q;",
+        "    end",
+        "",
+    ]
+
+    # decode
+    out += [
+        "    // address decode, a page of 16 addresses to its row in the store",
+        "    reg        page_hit;",
+        f"    reg [{row_bits - 1}:0]  page_row;",
         "",
         "    always @(*) begin",
-        "        hit = 1'b0;",
-        "        domain = 3'd0;",
-        "        kind = 2'd0;",
-        "        blocking = 1'b0;",
-        "        index = 8'd0;",
-        "        mask = 32'd0;",
-        "        case (acc_addr)",
+        "        page_hit = 1'b1;",
+        f"        page_row = {row_bits}'d0;",
+        "        case (acc_addr[23:4])",
     ]
-    kind_code = {"rw": 0, "ro": 2, "cmd": 1, "cmdb": 1}
-    for reg in live:
-        code = DOMAINS.index(reg["domain"])
-        mask = (1 << reg["bits"]) - 1
-        out.append(f"            24'h{reg['address']:06x}: begin hit = 1'b1; domain = 3'd{code}; "
-                   f"kind = 2'd{kind_code[reg['access']]}; "
-                   f"blocking = 1'b{int(reg['access'] == 'cmdb')}; index = 8'd{reg['index']}; "
-                   f"mask = 32'h{mask:08x}; end")
-    out += ["            default: ;", "        endcase", "    end", ""]
-
+    for page, row in sorted(row_of.items()):
+        out.append(f"            20'h{page:05x}: page_row = {row_bits}'d{row};")
     out += [
-        "    reg [4:0] captured;",
-        "    reg       waiting;",
-        "    reg       waiting_read;",
-        "    reg       accept;",
-        "    wire      mirrored = domain != 3'd0;",
-        "    wire      capture = acc_first || !captured[domain];",
+        "            default: page_hit = 1'b0;",
+        "        endcase",
+        "    end",
+        "",
+        "    // acc_addr holds for the whole access, so its page is taken a cycle later",
+        "    reg        found;",
+        f"    reg [{row_bits - 1}:0]  found_row;",
+        "    always @(posedge reg_clk) begin",
+        "        found <= page_hit;",
+        "        found_row <= page_row;",
+        "    end",
+        "",
+        "    reg  [31:0] word;",
+        f"    wire        entry_hit    = word[{ENTRY_HIT}];",
+        f"    wire [4:0]  entry_domain = word[{ENTRY_DOMAIN + 4}:{ENTRY_DOMAIN}];",
+        f"    wire        entry_rw     = word[{ENTRY_KIND}];",
+        f"    wire        entry_ro     = word[{ENTRY_KIND + 1}];",
+        f"    wire        entry_cmdb   = word[{ENTRY_KIND + 3}];",
+        f"    wire [6:0]  entry_index  = word[{ENTRY_INDEX + 6}:{ENTRY_INDEX}];",
+        f"    wire [4:0]  entry_top    = word[{ENTRY_TOP + 4}:{ENTRY_TOP}];",
+        "",
+        "    reg [31:0] mask;",
+        "    integer b;",
+        "    always @(*)",
+        "        for (b = 0; b < 32; b = b + 1)",
+        "            mask[b] = b[4:0] <= entry_top;",
+        "",
+        "    reg copying;",
+        "    always @(*)",
+        "        st_data = copying ? word : acc_wdata & mask;",
         "",
     ]
 
     # reg_clk registers
-    reg_rw = plan["reg"]["rw"]
-    out += ["    // soft reset clears every configuration register",
-            "    wire soft_reset;", ""]
-    soft = [r for r in live if r["name"] == "SOFT_RESET"]
-    if len(soft) != 1 or soft[0]["domain"] != "reg" or soft[0]["access"] != "cmd":
-        raise MapError("SOFT_RESET must be one cmd register of domain reg")
-    out.append("    assign soft_reset = cmd_soft_reset;")
-    out.append("")
-    for d in DOMAINS:
-        rws = plan[d]["rw"]
-        count = max(len(rws), 1)
-        init = 0
-        for r in rws:
-            init |= r["reset"] << (32 * r["index"])
-        out.append(f"    localparam [{32 * count - 1}:0] {d.upper()}_RESET = "
-                   f"{32 * count}'h{init:0{8 * count}x};")
-        out.append(f"    reg [{32 * count - 1}:0] {d}_values;")
-        out.append(f"    initial {d}_values = {d.upper()}_RESET;")
-    out.append("")
+    out.append("    // reg_clk registers and commands")
+    for reg in groups["reg"]["rw"]:
+        name = reg["name"].lower()
+        out += [f"    reg {width(reg['bits'])}{name}_value;",
+                f"    initial {name}_value = {reg['bits']}'h{reg['reset']:x};",
+                f"    assign {port(reg)} = {name}_value;",
+                "    always @(posedge reg_clk)",
+                f"        if (st_write && st_address == {address_bits}'d{reg['index']})",
+                f"            {name}_value <= st_data[{reg['bits'] - 1}:0];",
+                ""]
+    commands = groups["reg"]["cmd"]
+    out.append(f"    reg [{len(commands) - 1}:0] reg_cmd;")
+    for reg in commands:
+        out.append(f"    assign {port(reg)} = reg_cmd[{reg['index']}];")
+    out += ["", "    reg refused;", "    always @(*) begin", "        refused = 1'b0;",
+            "        case (entry_index)"]
+    for reg in commands:
+        if reg["access"] == "cmdb":
+            out.append(f"            7'd{reg['index']}: refused = busy_{reg['name'].lower()};")
+    out += ["            default: ;", "        endcase", "    end", ""]
 
     # mirrors
-    for d in MIRRORED:
-        rws, ros, cmds = plan[d]["rw"], plan[d]["ro"], plan[d]["cmd"]
-        rw_count, ro_count, cmd_count = max(len(rws), 1), max(len(ros), 1), max(len(cmds), 1)
+    out += [
+        "    // timeouts count ticks of 256 cycles",
+        "    reg [7:0] prescale;",
+        "    reg       tick;",
+        "    initial begin",
+        "        prescale = 8'd0;",
+        "        tick = 1'b0;",
+        "    end",
+        "    always @(posedge reg_clk) begin",
+        "        prescale <= prescale + 8'd1;",
+        "        tick <= &prescale;",
+        "    end",
+        "",
+        "    reg [1:0] op_kind;",
+        "    reg [6:0] op_index;",
+        "    reg       restart;",
+        f"    reg [{len(MIRRORED) - 1}:0] op_domain;",
+        f"    reg [{len(MIRRORED) - 1}:0] op_start;",
+        "",
+    ]
+    for n, d in enumerate(MIRRORED):
+        rws, ros, cmds = groups[d]["rw"], groups[d]["ro"], groups[d]["cmd"]
+        rw_count, cmd_count = max(len(rws), 1), max(len(cmds), 1)
+        pairs = max((len(ros) + 1) // 2, 1)
+        data_bits = max([r["bits"] for r in rws] + [1])
+        base = rws[0]["index"] if rws else 0
+        init = 0
+        for r in rws:
+            init |= r["reset"] << (32 * (r["index"] - base))
         out += [
             f"    // {d}_clk copies",
+            f"    localparam [{32 * rw_count - 1}:0] {d.upper()}_RESET = {32 * rw_count}'h{init:0{8 * rw_count}x};",
+            "    // copies sit in 32-bit slots and each register uses only its own bits",
+            "    /* verilator lint_off UNUSEDSIGNAL */",
             f"    wire [{32 * rw_count - 1}:0] {d}_cfg;",
+            "    /* verilator lint_on UNUSEDSIGNAL */",
             f"    wire [{cmd_count - 1}:0] {d}_cmd;",
-            f"    wire [{32 * ro_count - 1}:0] {d}_sts;",
-            f"    wire {d}_accept, {d}_done, {d}_error, {d}_in_reset, {d}_loaded;",
+            f"    wire [{pairs - 1}:0] {d}_pair;",
+            f"    wire        {d}_odd;",
+            f"    wire [31:0] {d}_sample;",
+            f"    wire        {d}_accept, {d}_done, {d}_error, {d}_fetch, {d}_in_reset, {d}_loaded;",
+            f"    wire [5:0]  {d}_slot;",
             f"    wire [31:0] {d}_rdata;",
-            f"    reg {d}_start;",
             "",
-            f"    reg_mirror #(",
-            f"        .RW_COUNT({rw_count}), .RW_USED({len(rws)}), .RO_COUNT({ro_count}), "
-            f".CMD_COUNT({cmd_count}),",
-            f"        .RW_RESET({d.upper()}_RESET)",
+            "    reg_mirror #(",
+            f"        .RW_COUNT({rw_count}), .RW_USED({len(rws)}), .DATA_BITS({data_bits}), .SLOT_BASE({base}),",
+            f"        .RW_RESET({d.upper()}_RESET), .RO_PAIRS({pairs}), .CMD_COUNT({cmd_count}),",
+            f"        .TIMEOUT_TICKS({TIMEOUT_TICKS})",
             f"    ) {d}_mirror (",
-            f"        .reg_clk(reg_clk), .reg_rst(reg_rst), .rw_values({d}_values),",
-            f"        .op_valid({d}_start), .op_kind(kind), .op_index(index), .op_data(acc_wdata & mask),",
-            f"        .op_capture(capture), .op_accept({d}_accept), "
-            f".op_done({d}_done), .op_error({d}_error),",
-            f"        .op_rdata({d}_rdata), .domain_in_reset({d}_in_reset), .domain_loaded({d}_loaded),",
-            f"        .dom_clk({d}_clk), .dom_rst({d}_rst), .cfg({d}_cfg), .cfg_loaded({d}_cfg_loaded),",
-            f"        .cmd({d}_cmd), .sts({d}_sts)",
+            "        .reg_clk(reg_clk), .reg_rst(reg_rst), .tick(tick),",
+            f"        .op_valid(op_start[{n}]), .op_kind(op_kind), .op_index(op_index), .op_accept({d}_accept),",
+            f"        .op_done({d}_done), .op_error({d}_error), .op_rdata({d}_rdata), .restart(restart),",
+            f"        .fetch({d}_fetch), .fetch_slot({d}_slot), .fetch_grant(grant[{n}]), "
+            f".fetch_data(loaded[{data_bits - 1}:0]),",
+            f"        .domain_in_reset({d}_in_reset), .domain_loaded({d}_loaded),",
+            f"        .dom_clk({d}_clk), .dom_rst({d}_rst), .cfg({d}_cfg), .cfg_loaded({d}_cfg_loaded), .cmd({d}_cmd),",
+            f"        .status_pair({d}_pair), .status_odd({d}_odd), .status_sample({d}_sample)",
             "    );",
             "",
         ]
         for r in rws:
-            out.append(f"    assign {port(r)} = {d}_cfg[{32 * r['index'] + r['bits'] - 1}:{32 * r['index']}];")
+            low = 32 * (r["index"] - base)
+            out.append(f"    assign {port(r)} = {d}_cfg[{low + r['bits'] - 1}:{low}];")
         for r in cmds:
             out.append(f"    assign {port(r)} = {d}_cmd[{r['index']}];")
-        pieces = []
-        for r in ros:
-            pieces.append(f"{32 * r['index'] + 31}:{32 * r['index']}")
-            fill = 32 - r["bits"]
-            value = port(r) if fill == 0 else f"{{{fill}'d0, {port(r)}}}"
-            out.append(f"    assign {d}_sts[{32 * r['index'] + 31}:{32 * r['index']}] = {value};")
-        if not ros:
-            out.append(f"    assign {d}_sts = 32'd0;")
+        out.append("")
+        out += selection(f"{d}_sample", [(port(r), r["bits"]) for r in ros], f"{d}_pair", f"{d}_odd", n == 0)
         if not cmds:
             out.append(f"    wire unused_{d}_cmd = &{{1'b0, {d}_cmd}};")
-        if not rws:
-            out.append(f"    wire unused_{d}_cfg = &{{1'b0, {d}_cfg}};")
-        out.append("")
+        if not ros:
+            out.append(f"    wire unused_{d}_pair = &{{1'b0, {d}_pair, {d}_odd}};")
 
-    out.append("    assign domain_state = {" + ", ".join(f"{d}_loaded" for d in reversed(MIRRORED)) +
-               ", " + ", ".join(f"{d}_in_reset" for d in reversed(MIRRORED)) + "};")
-    out.append("")
+    fetches = ", ".join(f"{d}_fetch" for d in reversed(MIRRORED))
+    out += [
+        "    // The lowest domain that asks for a fetch is offered the next cycle, and it is served if",
+        "    // the access leaves the store free then and it still asks.",
+        f"    wire [{len(MIRRORED) - 1}:0] fetches = {{{fetches}}};",
+        f"    reg  [{len(MIRRORED) - 1}:0] offer;",
+        "    reg  [5:0] pick;",
+        "",
+        "    always @(*) begin",
+        "        pick = 6'd0;",
+    ]
+    for n, d in enumerate(MIRRORED):
+        lower = " && ".join(f"!{e}_fetch" for e in MIRRORED[:n])
+        condition = f"{d}_fetch" + (f" && {lower}" if lower else "")
+        out.append(f"        if ({condition}) pick = pick | {d}_slot;")
+    out += [
+        "    end",
+        "",
+        "    always @(posedge reg_clk) begin",
+        f"        offer <= fetches & ~(fetches - {len(MIRRORED)}'d1);",
+        "        fetch_slot <= pick;",
+        "    end",
+        "",
+        f"    assign grant = offer & fetches & {{{len(MIRRORED)}{{!st_read && !st_write}}}};",
+        "",
+    ]
 
-    # reg_clk domain ports
-    out.append("    // reg_clk registers and commands")
-    out.append(f"    localparam integer REG_COMMANDS = {max(len(plan['reg']['cmd']), 1)};")
-    out.append("    reg [REG_COMMANDS-1:0] reg_cmd;")
-    out.append("    integer i;")
-    for r in reg_rw:
-        out.append(f"    assign {port(r)} = reg_values[{32 * r['index'] + r['bits'] - 1}:{32 * r['index']}];")
-    for r in plan["reg"]["cmd"]:
-        out.append(f"    assign {port(r)} = reg_cmd[{r['index']}];")
-    out.append("")
+    accepts = " | ".join(f"(entry_domain[{DOMAINS.index(d)}] & accepts[{n}])" for n, d in enumerate(MIRRORED))
+    dones = " || ".join(f"{d}_done" for d in MIRRORED)
+    errors = " || ".join(f"{d}_error" for d in MIRRORED)
+    out += [
+        "    // a domain that enters reset in the cycle after this sample refuses the operation itself",
+        f"    reg  [{len(MIRRORED) - 1}:0] accepts;",
+        "    always @(posedge reg_clk)",
+        "        accepts <= {" + ", ".join(f"{d}_accept" for d in reversed(MIRRORED)) + "};",
+        f"    wire       accepted = entry_domain[0] | {accepts};",
+        f"    wire       mirror_done = {dones};",
+        f"    wire       mirror_error = {errors};",
+        "    wire [3:0] domains_loaded = {" + ", ".join(f"{d}_loaded" for d in reversed(MIRRORED)) + "};",
+        "    wire [3:0] domains_in_reset = {" + ", ".join(f"{d}_in_reset" for d in reversed(MIRRORED)) + "};",
+        "",
+        "    assign domain_state = {domains_loaded, domains_in_reset};",
+        "",
+        "    // The state of the domain that an operation waits for is taken a cycle late. A domain",
+        "    // lost in that cycle refuses the operation itself.",
+        "    reg held_loaded;",
+        "    reg held_in_reset;",
+        "    always @(posedge reg_clk) begin",
+        "        held_loaded <= |(op_domain & domains_loaded);",
+        "        held_in_reset <= |(op_domain & domains_in_reset);",
+        "    end",
 
-    out.append("    reg [31:0] reg_read;")
-    out.append("    always @(*) begin")
-    out.append("        reg_read = 32'd0;")
-    out.append("        case (acc_addr)")
-    for r in plan["reg"]["ro"]:
-        out.append(f"            24'h{r['address']:06x}: reg_read[{r['bits'] - 1}:0] = {port(r)};")
-    for d in DOMAINS:
-        for r in plan[d]["rw"]:
-            out.append(f"            24'h{r['address']:06x}: reg_read[{r['bits'] - 1}:0] = "
-                       f"{d}_values[{32 * r['index'] + r['bits'] - 1}:{32 * r['index']}];")
-    out += ["            default: ;", "        endcase", "    end", ""]
+        "",
+    ]
 
-    out.append("    reg refused;")
-    out.append("    always @(*) begin")
-    out.append("        refused = 1'b0;")
-    out.append("        case (acc_addr)")
-    for r in plan["reg"]["cmd"]:
-        if r["access"] == "cmdb":
-            out.append(f"            24'h{r['address']:06x}: refused = busy_{r['name'].lower()};")
-    out += ["            default: ;", "        endcase", "    end", ""]
+    # read result
+    reg_ros = groups["reg"]["ro"]
+    words = [("word", 32)] + [(f"{d}_rdata", 32) for d in MIRRORED] + [(port(r), r["bits"]) for r in reg_ros]
+    pairs = (len(words) + 1) // 2
+    out += [
+        "    // read result from the store, a domain's answer or a reg_clk status",
+        f"    reg [{pairs - 1}:0] source_pair;",
+        "    reg       source_odd;",
+        "    wire [31:0] result;",
+        "",
+    ]
+    out += selection("result", words, "source_pair", "source_odd")
 
     # access sequencer
-    starts = " || ".join(f"{d}_done" for d in MIRRORED)
     out += [
-        "    // access",
+        "    // access, decided from the entry and carried out a cycle later",
+        "    localparam [3:0] A_OK      = 4'd0;",
+        "    localparam [3:0] A_ERROR   = 4'd1;",
+        "    localparam [3:0] A_BUSY    = 4'd2;",
+        "    localparam [3:0] A_VALUE   = 4'd3;",
+        "    localparam [3:0] A_STORE   = 4'd4;",
+        "    localparam [3:0] A_STATUS  = 4'd5;",
+        "    localparam [3:0] A_READ    = 4'd6;",
+        "    localparam [3:0] A_SEND    = 4'd7;",
+        "    localparam [3:0] A_COMMAND = 4'd8;",
+        "    localparam [3:0] A_SOFT    = 4'd9;",
+        "",
+        "    reg [3:0] action;",
         "    always @(*) begin",
-        "        case (domain)",
-    ]
-    for d in MIRRORED:
-        out.append(f"            3'd{DOMAINS.index(d)}: accept = {d}_accept;")
-    out += [
-        "            default: accept = 1'b1;",
-        "        endcase",
+        "        if (!entry_hit || !accepted)",
+        "            action = A_ERROR;",
+        "        else if (entry_rw)",
+        "            action = acc_write ? A_STORE : A_VALUE;",
+        "        else if (entry_ro)",
+        "            action = acc_write ? A_OK : entry_domain[0] ? A_STATUS : A_READ;",
+        "        else if (!acc_write || !acc_wdata[0])",
+        "            action = A_OK;",
+        "        else if (!entry_domain[0])",
+        "            action = A_SEND;",
+        "        else if (entry_cmdb && refused)",
+        "            action = A_BUSY;",
+        f"        else if (entry_index == 7'd{soft['index']})",
+        "            action = A_SOFT;",
+        "        else",
+        "            action = A_COMMAND;",
         "    end",
         "",
-        "    // a mirrored write or command, or a status read, goes through the domain's copy",
-        "    wire to_domain = acc_valid && hit && mirrored &&",
-        "                     ((kind == 2'd0 && acc_write) || (kind == 2'd1 && acc_write && acc_wdata[0]) ||",
-        "                      (kind == 2'd2 && !acc_write));",
+        "    localparam [3:0] P_IDLE  = 4'd0;",
+        "    localparam [3:0] P_FETCH = 4'd1;",
+        "    localparam [3:0] P_TAKE  = 4'd2;",
+        "    localparam [3:0] P_EXEC  = 4'd3;",
+        "    localparam [3:0] P_ACT   = 4'd4;",
+        "    localparam [3:0] P_HOLD  = 4'd5;",
+        "    localparam [3:0] P_WAIT  = 4'd6;",
+        "    localparam [3:0] P_READ  = 4'd7;",
+        "    localparam [3:0] P_COPY  = 4'd8;",
+        "    localparam [3:0] P_LOAD  = 4'd9;",
+        "    localparam [3:0] P_PAGE  = 4'd10;",
         "",
-    ]
-    for d in MIRRORED:
-        out.append(f"    always @(*) {d}_start = to_domain && domain == 3'd{DOMAINS.index(d)};")
-    out += [
+        "    reg [3:0] phase;",
+        "    reg [3:0] plan;",
+        "    reg [1:0] fetch_for;",
+        "    reg [2:0] status;",
+        "    reg [5:0] copy_slot;",
+        "    integer n;",
         "",
-        f"    wire       mirror_done = {starts};",
-        "    wire       mirror_error = " + " || ".join(f"{d}_error" for d in MIRRORED) + ";",
-        "    reg [31:0] mirror_data;",
-        "    always @(*) begin",
-        "        mirror_data = 32'd0;",
-    ]
-    for d in MIRRORED:
-        out.append(f"        if ({d}_done) mirror_data = {d}_rdata;")
-    out += [
-        "    end",
+        "    always @(posedge reg_clk)",
+        "        if (phase == P_TAKE)",
+        "            word <= loaded;",
+        "",
+        "    // An operation waits at most 15 ticks for a replay and its transfer at most 16, so the",
+        "    // access ends before the time-out of reg_bus even when both run to their limit.",
+        "    reg [3:0] hold_ticks;",
+        "    always @(posedge reg_clk)",
+        "        if (phase != P_HOLD)",
+        "            hold_ticks <= 4'd0;",
+        "        else if (tick)",
+        "            hold_ticks <= hold_ticks + 4'd1;",
         "",
         "    always @(posedge reg_clk or posedge reg_rst) begin",
         "        if (reg_rst) begin",
+        "            phase <= P_IDLE;",
+        "            plan <= A_OK;",
+        "            fetch_for <= FOR_ENTRY;",
+        "            st_read <= 1'b0;",
+        "            st_write <= 1'b0;",
+        f"            st_address <= {address_bits}'d0;",
+        "            copying <= 1'b0;",
         "            acc_done <= 1'b0;",
-        "            waiting <= 1'b0;",
-        "            waiting_read <= 1'b0;",
-        "            captured <= 5'd0;",
-        "            reg_cmd <= 0;",
+        "            acc_status <= ST_OK;",
+        "            acc_rdata <= 32'd0;",
+        "            status <= ST_OK;",
+        f"            source_pair <= {pairs}'d0;",
+        "            source_odd <= 1'b0;",
+        f"            op_start <= {len(MIRRORED)}'d0;",
+        f"            op_domain <= {len(MIRRORED)}'d0;",
+        "            op_kind <= KIND_WRITE;",
+        "            op_index <= 7'd0;",
+        f"            reg_cmd <= {len(commands)}'d0;",
+        "            restart <= 1'b0;",
+        "            copy_slot <= 6'd0;",
         "        end else begin",
         "            acc_done <= 1'b0;",
-        "            reg_cmd <= 0;",
-        "            if (acc_valid && acc_first)",
-        "                captured <= 5'd0;",
-        "            if (acc_valid) begin",
-        "                acc_rdata <= 32'd0;",
-        "                acc_status <= ST_OK;",
-        "                if (!hit || (mirrored && !accept)) begin",
-        "                    acc_done <= 1'b1;",
-        "                    acc_status <= ST_ERROR;",
-        "                end else if (to_domain) begin",
-        "                    waiting <= 1'b1;",
-        "                    waiting_read <= kind == 2'd2;",
-        "                    if (kind == 2'd2)",
-        "                        captured[domain] <= 1'b1;",
-        "                end else begin",
-        "                    acc_done <= 1'b1;",
-        "                    if (!acc_write)",
-        "                        acc_rdata <= kind == 2'd0 || kind == 2'd2 ? reg_read : 32'd0;",
-        "                    else if (kind == 2'd1 && acc_wdata[0]) begin",
-        "                        if (blocking && refused)",
-        "                            acc_status <= ST_BUSY;",
-        "                        else",
-        "                            for (i = 0; i < REG_COMMANDS; i = i + 1)",
-        "                                if (index == i[7:0])",
-        "                                    reg_cmd[i] <= 1'b1;",
+        "            st_read <= 1'b0;",
+        "            st_write <= 1'b0;",
+        f"            op_start <= {len(MIRRORED)}'d0;",
+        f"            reg_cmd <= {len(commands)}'d0;",
+        "            restart <= 1'b0;",
+        "            case (phase)",
+        "                P_IDLE:",
+        "                    if (acc_valid) begin",
+        "                        acc_rdata <= 32'd0;",
+        "                        acc_status <= ST_OK;",
+        "                        status <= ST_OK;",
+        "                        phase <= P_PAGE;",
         "                    end",
+        "",
+        "                P_PAGE:",
+        "                    if (found) begin",
+        "                        st_read <= 1'b1;",
+        "                        st_address <= {found_row, acc_addr[3:0]};",
+        "                        fetch_for <= FOR_ENTRY;",
+        "                        phase <= P_FETCH;",
+        "                    end else begin",
+        "                        acc_done <= 1'b1;",
+        "                        acc_status <= ST_ERROR;",
+        "                        phase <= P_IDLE;",
+        "                    end",
+        "",
+        "                P_FETCH:",
+        "                    phase <= P_LOAD;",
+        "",
+        "                P_LOAD:",
+        "                    phase <= P_TAKE;",
+        "",
+        "                P_TAKE:",
+        "                    case (fetch_for)",
+        "                        FOR_ENTRY: phase <= P_EXEC;",
+        "                        FOR_VALUE: phase <= P_READ;",
+        "                        default: begin",
+        "                            st_write <= 1'b1;",
+        f"                            st_address <= {{{pad}'d0, copy_slot}};",
+        "                            copy_slot <= copy_slot + 6'd1;",
+        "                            phase <= P_COPY;",
+        "                        end",
+        "                    endcase",
+        "",
+        "                P_EXEC: begin",
+        "                    plan <= action;",
+        "                    op_index <= entry_index;",
+        "                    op_domain <= entry_domain[4:1];",
+        "                    phase <= P_ACT;",
         "                end",
-        "            end",
-        "            if (waiting && mirror_done) begin",
-        "                waiting <= 1'b0;",
-        "                acc_done <= 1'b1;",
-        "                acc_status <= mirror_error ? ST_ERROR : ST_OK;",
-        "                acc_rdata <= waiting_read && !mirror_error ? mirror_data : 32'd0;",
-        "            end",
+        "",
+        "                P_ACT: begin",
+        "                    phase <= P_IDLE;",
+        f"                    st_address <= {{{address_bits - 7}'d0, entry_index}};",
+        "                    case (plan)",
+        "                        A_ERROR: begin",
+        "                            acc_done <= 1'b1;",
+        "                            acc_status <= ST_ERROR;",
+        "                        end",
+        "                        A_BUSY: begin",
+        "                            acc_done <= 1'b1;",
+        "                            acc_status <= ST_BUSY;",
+        "                        end",
+        "                        A_VALUE:",
+        "                            if (op_domain == 4'd0) begin",
+        "                                st_read <= 1'b1;",
+        "                                fetch_for <= FOR_VALUE;",
+        "                                source_pair[0] <= 1'b1;",
+        "                                source_odd <= 1'b0;",
+        "                                phase <= P_FETCH;",
+        "                            end else begin",
+        "                                op_kind <= KIND_VALUE;",
+        "                                phase <= P_HOLD;",
+        "                            end",
+        "                        A_STORE: begin",
+        "                            st_write <= 1'b1;",
+        "                            op_kind <= KIND_WRITE;",
+        "                            if (op_domain == 4'd0)",
+        "                                acc_done <= 1'b1;",
+        "                            else",
+        "                                phase <= P_HOLD;",
+        "                        end",
+        "                        A_STATUS: begin",
+        "                            case (entry_index)",
+    ] + [
+        f"                                7'd{r['index']}: begin source_pair[{(1 + len(MIRRORED) + r['index']) // 2}] <= 1'b1; "
+        f"source_odd <= 1'b{(1 + len(MIRRORED) + r['index']) % 2}; end"
+        for r in reg_ros
+    ] + [
+        "                                default: ;",
+        "                            endcase",
+        "                            phase <= P_READ;",
+        "                        end",
+        "                        A_READ: begin",
+        "                            op_kind <= KIND_READ;",
+        "                            phase <= P_HOLD;",
+        "                        end",
+        "                        A_SEND: begin",
+        "                            op_kind <= KIND_CMD;",
+        "                            phase <= P_HOLD;",
+        "                        end",
+        "                        A_COMMAND, A_SOFT: begin",
+        f"                            for (n = 0; n < {len(commands)}; n = n + 1)",
+        "                                if (entry_index == n[6:0])",
+        "                                    reg_cmd[n] <= 1'b1;",
+        "                            if (plan == A_SOFT) begin",
+        "                                copying <= 1'b1;",
+        "                                copy_slot <= 6'd0;",
+        "                                phase <= P_COPY;",
+        "                            end else begin",
+        "                                acc_done <= 1'b1;",
+        "                            end",
+        "                        end",
+        "                        default:",
+        "                            acc_done <= 1'b1;",
+        "                    endcase",
+        "                end",
+        "",
+        "                // a domain being replayed takes the operation once it is loaded",
+        "                P_HOLD:",
+        "                    if (held_loaded && op_kind == KIND_VALUE) begin",
+        "                        st_read <= 1'b1;",
+        "                        fetch_for <= FOR_VALUE;",
+        "                        source_pair[0] <= 1'b1;",
+        "                        source_odd <= 1'b0;",
+        "                        phase <= P_FETCH;",
+        "                    end else if (held_loaded) begin",
+        "                        op_start <= op_domain;",
+        "                        phase <= P_WAIT;",
+        "                    end else if (held_in_reset || hold_ticks == 4'd15) begin",
+        "                        status <= op_kind == KIND_WRITE ? ST_OK : ST_ERROR;",
+        "                        phase <= P_READ;",
+        "                    end",
+        "",
+        "                P_WAIT:",
+        "                    if (mirror_done) begin",
+        "                        status <= mirror_error ? ST_ERROR : ST_OK;",
+        "                        if (!mirror_error && op_kind == KIND_READ) begin",
+    ] + [
+        f"                            if (op_domain[{n}]) begin source_pair[{(1 + n) // 2}] <= 1'b1; "
+        f"source_odd <= 1'b{(1 + n) % 2}; end"
+        for n, d in enumerate(MIRRORED)
+    ] + [
+        "                        end",
+        "                        phase <= P_READ;",
+        "                    end",
+        "",
+        "                P_READ: begin",
+        "                    acc_done <= 1'b1;",
+        "                    acc_status <= status;",
+        "                    acc_rdata <= result;",
+        f"                    source_pair <= {pairs}'d0;",
+        "                    phase <= P_IDLE;",
+        "                end",
+        "",
+        "                // soft reset copies each reset value to its slot",
+        "                P_COPY:",
+        f"                    if (copy_slot == 6'd{slot_end}) begin",
+        "                        copying <= 1'b0;",
+        "                        restart <= 1'b1;",
+        "                        acc_done <= 1'b1;",
+        "                        phase <= P_IDLE;",
+        "                    end else begin",
+        "                        st_read <= 1'b1;",
+        f"                        st_address <= {{{pad}'d1, copy_slot}};",
+        "                        fetch_for <= FOR_RESET;",
+        "                        phase <= P_FETCH;",
+        "                    end",
+        "",
+        "                default:",
+        "                    phase <= P_IDLE;",
+        "            endcase",
         "        end",
         "    end",
         "",
-        "    // stored values; configuration and SOFT_RESET set them",
-        "    always @(posedge reg_clk) begin",
-        "        if (soft_reset) begin",
+        "    wire unused = &{1'b0, acc_first};",
+        "",
+        "endmodule",
+        "",
+        "`default_nettype wire",
+        "",
     ]
-    for d in DOMAINS:
-        out.append(f"            {d}_values <= {d.upper()}_RESET;")
-    out += ["        end else if (acc_valid && acc_write && hit && kind == 2'd0 && (!mirrored || accept)) begin",
-            "            case (domain)"]
-    for d in DOMAINS:
-        if plan[d]["rw"]:
-            out.append(f"                3'd{DOMAINS.index(d)}: {d}_values[32*index +: 32] <= acc_wdata & mask;")
-    out += ["                default: ;", "            endcase", "        end", "    end", "",
-            "    /* verilator lint_on UNUSEDSIGNAL */", "",
-            "endmodule", "", "`default_nettype wire", ""]
     return "\n".join(out)
 
 

@@ -207,8 +207,9 @@ A command or a read cut off in the same way is answered ``ERROR``.
 An operation that is not answered by its domain within 4,096 ``reg_clk`` cycles is answered ``ERROR``, and the domain is replayed.
 Any other operation that is not answered within 8,192 ``reg_clk`` cycles is answered ``ERROR``.
 
-All ``ro`` registers of one domain are captured together in one cycle of that domain by the first read of that domain in a request.
-Later reads of the same domain in the same request return values from that capture, so a value split over two registers is read coherently when both reads are in one request.
+A read of an ``ro`` register samples that one word in a single cycle of its domain, so the bits of a word always belong together.
+Every read samples again, and a later read never returns an older value than an earlier one.
+Two registers are never sampled together, so a value split over two registers is read by the rule of the block that owns it.
 
 Register copies in other domains
 --------------------------------
@@ -520,3 +521,59 @@ Every counterexample that the model produced while it was built led to a rule ab
    * - ``pending_overtakes_restore``
      - a pending set overtook a restore set held in ``sys_clk``
      - one set is held per target and the next transfer waits for its take
+
+Register file
+-------------
+
+``regs_file`` keeps the value of every ``rw`` register in one block RAM of 512 words of 32 bits, the store.
+The store also holds the reset value of every ``rw`` register and the address decode.
+The ``rw`` registers of ``reg_clk`` have flip-flops as well, which drive their ports, and every other domain holds its copies in its own flip-flops.
+A write is stored first, and ``reg_mirror`` then fetches the stored word and sends it to its domain through the request and acknowledge handshake.
+A replay sends the stored words of its domain in the same way, one transfer at a time.
+``SOFT_RESET`` copies every reset value over its stored word, writes the ``reg_clk`` flip-flops on the way, and then replays every other domain, so the copies return to their reset values as well.
+
+An address is decoded in two steps.
+Its upper 20 bits select a page of 16 addresses from a table in logic, and the row of that page in the store holds one entry for each address, with the register's domain, kind, index and width.
+An address on no page is answered ``ERROR`` at once, and an address on a page but not in the register tables is answered ``ERROR`` after the row is read.
+The ``rw`` registers take at most 64 slots, each domain's slots starting at a multiple of its own count rounded up to a power of two.
+The decode takes up to 24 pages in one DP16KD, and ``scripts/regmap.py`` doubles the store to two DP16KD for up to 56 pages and stops with an error beyond that.
+
+A status read sends the register's index to its domain.
+The domain takes the transfer, selects the word in the next cycle and returns it with the answer a cycle later.
+The status words of a domain are paired widest first, and each bit of the selected word is picked from its pair and the pairs are combined by OR, because at most one pair is selected.
+In synthesis each such OR is a carry chain of CCU2C cells, each half of which picks one bit of a pair, so a selected bit costs half a LUT4.
+
+Latency
+~~~~~~~
+
+The table gives the time from ``acc_valid`` to ``acc_done`` in ``reg_clk`` cycles, measured in simulation with ``reg_clk`` at 125 MHz, ``adc_clk`` and ``sys_clk`` at 100 MHz, ``sram_clk`` at 133.33 MHz and ``mon_clk`` at 38.8 MHz.
+A domain's figures depend on the phase of its clock, so they vary by a cycle or two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Cycles
+   * - address on no page
+     - 2
+   * - write or command in ``reg_clk``
+     - 7
+   * - status read in ``reg_clk``
+     - 8
+   * - read of an ``rw`` register
+     - 11 in ``reg_clk``, 12 in any other domain
+   * - write, command or status read in ``adc_clk`` or ``sys_clk``
+     - 26 to 27
+   * - the same in ``sram_clk``
+     - 24 to 25
+   * - the same in ``mon_clk``
+     - 36 to 39
+   * - ``SOFT_RESET``
+     - 205, and the replays it starts end 470 cycles after the write
+   * - replay after the reset of ``adc_clk`` (12 registers) or ``mon_clk`` (8 registers)
+     - 223 or 280 cycles after the reset ends
+
+An operation on a domain that is being replayed waits until the domain is loaded, reads of its ``rw`` registers included, but at most 15 ticks of 256 cycles.
+If the domain is still not loaded then, a write is answered ``OK``, because it is stored and the replay delivers it, and any other operation is answered ``ERROR``.
+A transfer that is not answered within 16 ticks (3,841 to 4,096 cycles) counts as lost, and the domain is replayed from its first register.
+The longest access therefore takes about 3,840 + 4,096 cycles and the pipeline's few dozen, which stays below the 8,192 cycles after which ``reg_bus`` answers ``ERROR`` on its own.

@@ -221,7 +221,8 @@ Every ``rw`` register is taken at ``SNAP_ARM``, so a change during a capture aff
    * - 23:16
      - breaks since the last ``SNAP_ARM``, held at 255
 
-All four status registers are in ``sys_clk``, so one request that reads them gets one coherent capture.
+A status read samples one word at a time (``doc/spec/register_protocol.rst``), so two status words are never sampled together.
+The leading edge, the hop and ``SNAP_COUNT`` change only in the cycle in which the state becomes done, and stay until the next ``SNAP_ARM``, so the words read after a read of ``SNAP_STATE`` showing done, and before the next ``SNAP_ARM``, belong to one capture.
 ``SNAP_STATE`` shows done from the cycle in which done sets out for the readout, and a register read takes longer to return than that crossing, so a read of the range that follows a read of ``SNAP_STATE`` showing done is answered ``OK``.
 
 Crossing to ``reg_clk``

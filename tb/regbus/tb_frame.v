@@ -98,6 +98,20 @@ module tb_frame;
     wire [31:0] sts_ht_swaps;
     reg  [31:0] det_pulses = 32'h00001234;
 
+    // status words with known values, a sys_clk counter whose halves are complements, commands
+    reg  [15:0] sys_count = 16'd0;
+    always @(posedge sys_clk)
+        sys_count <= sys_count + 16'd1;
+    wire [31:0] sys_pattern = {~sys_count, sys_count};
+    wire [6:0]  cfg_sram_rd_delay;
+    wire [24:0] cfg_sup_adc_test0;
+    wire        cmd_trig_pop, cmd_sup_restart, cmd_fe_spi_go;
+    reg         busy_fe_spi_go = 1'b0;
+    integer     trig_pops = 0, restarts = 0, spi_goes = 0;
+    always @(posedge sys_clk) if (cmd_trig_pop) trig_pops = trig_pops + 1;
+    always @(posedge mon_clk) if (cmd_sup_restart) restarts = restarts + 1;
+    always @(posedge reg_clk) if (cmd_fe_spi_go) spi_goes = spi_goes + 1;
+
     regs_file registers (
         .reg_clk(reg_clk), .reg_rst(reg_rst),
         .acc_valid(acc_valid), .acc_write(acc_write), .acc_addr(acc_addr), .acc_wdata(acc_wdata),
@@ -113,7 +127,12 @@ module tb_frame;
         .cfg_det_thr_on(cfg_det_thr_on), .sts_det_pulses(det_pulses),
         .cmd_ht_swap(cmd_ht_swap), .busy_ht_swap(busy_ht_swap), .sts_ht_live(sts_ht_live),
         .sts_ht_status(sts_ht_status), .sts_ht_swaps(sts_ht_swaps),
-        .cfg_desc_enable(cfg_desc_enable), .sts_desc_sent(desc_sent), .sts_desc_skipped(desc_skipped)
+        .cfg_desc_enable(cfg_desc_enable), .sts_desc_sent(desc_sent), .sts_desc_skipped(desc_skipped),
+        .sts_pulses(sys_pattern), .sts_sup_outage(32'ha5a50f0f), .sts_sram_writes(32'h13572468),
+        .sts_t7_omitted(32'hcafe0007), .sts_cap_state(4'h9), .sts_sup_cause(11'h5a3),
+        .cfg_sram_rd_delay(cfg_sram_rd_delay), .cfg_sup_adc_test0(cfg_sup_adc_test0),
+        .cmd_trig_pop(cmd_trig_pop), .cmd_sup_restart(cmd_sup_restart),
+        .cmd_fe_spi_go(cmd_fe_spi_go), .busy_fe_spi_go(busy_fe_spi_go)
     );
 
     // targets with a stand-in for the target channels
@@ -478,6 +497,7 @@ module tb_frame;
 
     reg [7:0]  status;
     reg [31:0] result;
+    reg [31:0] saved_word;
     integer    tries;
 
     initial begin
@@ -693,6 +713,112 @@ module tb_frame;
         wait_frame(arrived);
         check(arrived && got[45] == 8'd4, "request after a reg_clk reset answered NO_SESSION");
         check(cfg_det_thr_on == 19'h123 && sts_ht_live == 1'b1, "registers and live bank kept through it");
+
+        // a new session for the checks of the register file itself
+        payload[0] = 8'h44; payload[1] = 8'h52; payload[2] = 8'h01; payload[3] = 8'd0;
+        payload[4] = 8'h12; payload[5] = 8'h34; payload[6] = 8'h56; payload[7] = 8'h78;
+        payload_length = 8;
+        send_request(1'b0);
+        wait_frame(arrived);
+        check(arrived && got[45] == 8'd0 && got32(50) == 32'h12345678, "session opened again");
+        session = got16(46);
+        number = got16(48);
+
+        // status words of every domain in one request
+        start_access(session, number);
+        add_op(8'h02, 24'h000500, 32'h0);
+        add_op(8'h02, 24'h00009c, 32'h0);
+        add_op(8'h02, 24'h000406, 32'h0);
+        add_op(8'h02, 24'h00107a, 32'h0);
+        add_op(8'h02, 24'h000110, 32'h0);
+        add_op(8'h02, 24'h000202, 32'h0);
+        add_op(8'h02, 24'h000091, 32'h0);
+        add_op(8'h02, 24'h000000, 32'h0);
+        send_request(1'b0);
+        wait_frame(arrived);
+        check(arrived && got[45] == 8'd0 && got16(38) == 16'd8 + 16'd8 + 16'd64, "status request answered");
+        saved_word = op_result_of(0);
+        check(op_status_of(0) == 0 && saved_word[31:16] == ~saved_word[15:0], "PULSES sampled in one sys_clk cycle");
+        check(op_status_of(1) == 0 && op_result_of(1) == 32'ha5a50f0f, "SUP_OUTAGE from mon_clk");
+        check(op_status_of(2) == 0 && op_result_of(2) == 32'h13572468, "SRAM_WRITES from sram_clk");
+        check(op_status_of(3) == 0 && op_result_of(3) == 32'hcafe0007, "T7_OMITTED from sys_clk");
+        check(op_status_of(4) == 0 && op_result_of(4) == 32'h9, "CAP_STATE, four bits");
+        check(op_status_of(5) == 0 && op_result_of(5) == 32'h1234, "DET_PULSES from adc_clk");
+        check(op_status_of(6) == 0 && op_result_of(6) == 32'h5a3, "SUP_CAUSE, eleven bits");
+        check(op_status_of(7) == 0 && op_result_of(7) == 32'h44520001, "ID from reg_clk");
+        number = number + 16'd1;
+
+        // every read of the counter is whole and later than the one before
+        same = 1'b1;
+        result = 32'd0;
+        for (k = 0; k < 12; k = k + 1) begin
+            single(8'h02, 24'h000500, 32'h0, status, saved_word);
+            if (status != 8'd0 || saved_word[31:16] != ~saved_word[15:0] ||
+                (k > 0 && saved_word[15:0] - result[15:0] > 16'd2000)) same = 1'b0;
+            result = saved_word;
+        end
+        check(same, "twelve counter reads whole and in order");
+
+        // writes keep only the register's bits, status writes are ignored
+        single(8'h01, 24'h000400, 32'hffffffff, status, result);
+        check(status == 8'd0, "SRAM_RD_DELAY write");
+        single(8'h02, 24'h000400, 32'h0, status, result);
+        check(status == 8'd0 && result == 32'h7f && cfg_sram_rd_delay == 7'h7f, "SRAM_RD_DELAY keeps seven bits");
+        single(8'h01, 24'h000083, 32'hffffffff, status, result);
+        single(8'h02, 24'h000083, 32'h0, status, result);
+        check(status == 8'd0 && result == 32'h1ffffff && cfg_sup_adc_test0 == 25'h1ffffff,
+              "SUP_ADC_TEST0 keeps 25 bits in mon_clk");
+        single(8'h01, 24'h00009c, 32'h0, status, result);
+        single(8'h02, 24'h00009c, 32'h0, status, result);
+        check(status == 8'd0 && result == 32'ha5a50f0f, "status write ignored");
+        single(8'h02, 24'h000007, 32'h0, status, result);
+        check(status == 8'd3, "free address inside a decoded page answered ERROR");
+
+        // commands to other domains and a refused cmdb
+        single(8'h01, 24'h000713, 32'd1, status, result);
+        single(8'h01, 24'h000713, 32'd0, status, saved_word);
+        single(8'h01, 24'h000088, 32'd1, status, result);
+        repeat (20) @(posedge mon_clk);
+        check(trig_pops == 1 && restarts == 1, "one TRIG_POP and one SUP_RESTART pulse");
+        single(8'h02, 24'h000713, 32'h0, status, result);
+        check(status == 8'd0 && result == 32'd0, "command reads 0");
+        busy_fe_spi_go = 1'b1;
+        single(8'h01, 24'h000704, 32'd1, status, result);
+        check(status == 8'd2 && spi_goes == 0, "FE_SPI_GO answered BUSY while refused");
+        busy_fe_spi_go = 1'b0;
+        single(8'h01, 24'h000704, 32'd1, status, result);
+        check(status == 8'd0 && spi_goes == 1, "FE_SPI_GO sent once allowed");
+
+        // a status read of a domain in reset
+        mon_rst = 1'b1;
+        repeat (20) @(posedge reg_clk);
+        single(8'h02, 24'h00009c, 32'h0, status, result);
+        check(status == 8'd3 && result == 32'd0, "SUP_OUTAGE read while mon_clk is in reset answered ERROR");
+        @(posedge mon_clk);
+        mon_rst = 1'b0;
+        single(8'h02, 24'h000083, 32'h0, status, result);
+        check(status == 8'd0 && result == 32'h1ffffff && cfg_sup_adc_test0 == 25'h1ffffff && mon_cfg_loaded,
+              "mon_clk replayed before the first read after its reset");
+
+        // SOFT_RESET returns every register and every copy to its reset value
+        single(8'h01, 24'h002000, 32'd0, status, result);
+        single(8'h01, 24'h000200, 32'h321, status, result);
+        check(cfg_desc_enable == 1'b0 && cfg_det_thr_on == 19'h321, "values before the soft reset");
+        single(8'h01, 24'h000001, 32'd1, status, result);
+        check(status == 8'd0, "SOFT_RESET");
+        start_access(session, number);
+        add_op(8'h02, 24'h002000, 32'h0);
+        add_op(8'h02, 24'h000400, 32'h0);
+        add_op(8'h02, 24'h000200, 32'h0);
+        add_op(8'h02, 24'h000083, 32'h0);
+        send_request(1'b0);
+        wait_frame(arrived);
+        check(arrived && got[45] == 8'd0 && op_result_of(0) == 32'd1 && op_result_of(1) == 32'h0f &&
+              op_result_of(2) == 32'h7ffff && op_result_of(3) == 32'h1001401, "reset values read back");
+        number = number + 16'd1;
+        check(cfg_desc_enable == 1'b1 && cfg_sram_rd_delay == 7'h0f && cfg_det_thr_on == 19'h7ffff &&
+              cfg_sup_adc_test0 == 25'h1001401, "copies at their reset values");
+        check(domain_state == 8'hf0, "every domain loaded after the soft reset");
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
