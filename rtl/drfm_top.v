@@ -925,10 +925,17 @@ module drfm_top (
         .sn_rdata(sn_rdata)
     );
 
-    // the phy runs from its strapping and mdio stays released. its reset
-    // follows power-on only, because reg_clk itself comes from the phy's clock
-    assign phy_mdc   = 1'b0;
-    assign phy_mdio  = 1'bz;
+    // phy management. the phy reset follows power-on only, because reg_clk
+    // itself comes from the phy's clock
+    wire mdio_out, mdio_oe, mdio_in;
+
+    mdio_master mdio_master (
+        .reg_clk(reg_clk), .reg_rst(reg_rst), .cfg_mdio_ctrl(cfg_mdio_ctrl), .cfg_mdio_wdata(cfg_mdio_wdata),
+        .cfg_mdio_half(cfg_mdio_half), .cmd_mdio_go(cmd_mdio_go), .sts_mdio_read(sts_mdio_read),
+        .sts_mdio_status(sts_mdio_status), .mdio_busy(busy_mdio_go), .phy_mdc(phy_mdc),
+        .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_in));
+
+    BB mdio_pad (.I(mdio_out), .T(!mdio_oe), .O(mdio_in), .B(phy_mdio));
     assign phy_rst_n = por_done;
 
     // observation-only outputs of the units, kept for simulation probes

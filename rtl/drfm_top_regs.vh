@@ -113,6 +113,13 @@ wire [24:0] sts_trig_read_hi;
 wire [3:0] sts_trig_held;
 wire [15:0] sts_trig_overwritten;
 wire [15:0] sts_trig_missed;
+wire [10:0] cfg_mdio_ctrl;
+wire [15:0] cfg_mdio_wdata;
+wire [7:0] cfg_mdio_half;
+wire cmd_mdio_go;
+wire busy_mdio_go;
+wire [15:0] sts_mdio_read;
+wire [31:0] sts_mdio_status;
 wire [31:0] sts_t0_echoes;
 wire [31:0] sts_t0_late;
 wire [31:0] sts_t0_dropped;
@@ -297,6 +304,13 @@ regs_file regs_file (
     .sts_trig_held(sts_trig_held),
     .sts_trig_overwritten(sts_trig_overwritten),
     .sts_trig_missed(sts_trig_missed),
+    .cfg_mdio_ctrl(cfg_mdio_ctrl),
+    .cfg_mdio_wdata(cfg_mdio_wdata),
+    .cfg_mdio_half(cfg_mdio_half),
+    .cmd_mdio_go(cmd_mdio_go),
+    .busy_mdio_go(busy_mdio_go),
+    .sts_mdio_read(sts_mdio_read),
+    .sts_mdio_status(sts_mdio_status),
     .sts_t0_echoes(sts_t0_echoes),
     .sts_t0_late(sts_t0_late),
     .sts_t0_dropped(sts_t0_dropped),

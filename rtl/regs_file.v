@@ -139,6 +139,13 @@ module regs_file (
     input  wire [3:0] sts_trig_held,
     input  wire [15:0] sts_trig_overwritten,
     input  wire [15:0] sts_trig_missed,
+    output wire [10:0] cfg_mdio_ctrl,
+    output wire [15:0] cfg_mdio_wdata,
+    output wire [7:0] cfg_mdio_half,
+    output wire cmd_mdio_go,
+    input  wire        busy_mdio_go,
+    input  wire [15:0] sts_mdio_read,
+    input  wire [31:0] sts_mdio_status,
     input  wire [31:0] sts_t0_echoes,
     input  wire [31:0] sts_t0_late,
     input  wire [31:0] sts_t0_dropped,
@@ -228,9 +235,10 @@ module regs_file (
         store[41] = 32'h52464d01;
         store[42] = 32'hc0a8010a;
         store[44] = 32'h00000244;
-        store[45] = 32'h00000004;
-        store[46] = 32'h00000007;
-        store[48] = 32'h00000001;
+        store[47] = 32'h00000004;
+        store[48] = 32'h0000001a;
+        store[49] = 32'h00000007;
+        store[51] = 32'h00000001;
         store[64] = 32'h0007ffff;
         store[65] = 32'h0007ffff;
         store[67] = 32'h00008000;
@@ -245,16 +253,17 @@ module regs_file (
         store[105] = 32'h52464d01;
         store[106] = 32'hc0a8010a;
         store[108] = 32'h00000244;
-        store[109] = 32'h00000004;
-        store[110] = 32'h00000007;
-        store[112] = 32'h00000001;
+        store[111] = 32'h00000004;
+        store[112] = 32'h0000001a;
+        store[113] = 32'h00000007;
+        store[115] = 32'h00000001;
         store[128] = 32'h003e0083;
         store[129] = 32'h00000103;
         store[130] = 32'h001eb043;
         store[131] = 32'h003ea443;
         store[132] = 32'h003ea843;
-        store[133] = 32'h000e2c83;
-        store[134] = 32'h001e2883;
+        store[133] = 32'h000e3483;
+        store[134] = 32'h001e2c83;
         store[136] = 32'h003e0483;
         store[137] = 32'h003e0883;
         store[138] = 32'h003e0c83;
@@ -340,16 +349,16 @@ module regs_file (
         store[297] = 32'h003e1c89;
         store[298] = 32'h001ef089;
         store[299] = 32'h003e2089;
-        store[304] = 32'h00003483;
+        store[304] = 32'h00003c83;
         store[305] = 32'h00000703;
-        store[306] = 32'h00043083;
+        store[306] = 32'h00043883;
         store[307] = 32'h003e1483;
         store[320] = 32'h002eac43;
-        store[321] = 32'h0002bc43;
-        store[322] = 32'h0004b843;
-        store[323] = 32'h000eb443;
+        store[321] = 32'h0002c843;
+        store[322] = 32'h0004c443;
+        store[323] = 32'h000ebc43;
         store[324] = 32'h00000b03;
-        store[328] = 32'h002e2483;
+        store[328] = 32'h002e2883;
         store[329] = 32'h003e1883;
         store[336] = 32'h003e2489;
         store[337] = 32'h001ef489;
@@ -360,51 +369,57 @@ module regs_file (
         store[342] = 32'h00071c89;
         store[343] = 32'h001ef889;
         store[344] = 32'h001efc89;
-        store[358] = 32'h003e3089;
-        store[359] = 32'h003e3489;
-        store[360] = 32'h003e3889;
-        store[361] = 32'h003e3c89;
-        store[362] = 32'h003e4089;
-        store[374] = 32'h003e4489;
-        store[375] = 32'h003e4889;
-        store[376] = 32'h003e4c89;
-        store[377] = 32'h003e5089;
-        store[378] = 32'h003e5489;
-        store[390] = 32'h003e5889;
-        store[391] = 32'h003e5c89;
-        store[392] = 32'h003e6089;
-        store[393] = 32'h003e6489;
-        store[394] = 32'h003e6889;
-        store[406] = 32'h003e6c89;
-        store[407] = 32'h003e7089;
-        store[408] = 32'h003e7489;
-        store[409] = 32'h003e7889;
-        store[410] = 32'h003e7c89;
-        store[422] = 32'h003e8089;
-        store[423] = 32'h003e8489;
-        store[424] = 32'h003e8889;
-        store[425] = 32'h003e8c89;
-        store[426] = 32'h003e9089;
-        store[438] = 32'h003e9489;
-        store[439] = 32'h003e9889;
-        store[440] = 32'h003e9c89;
-        store[441] = 32'h003ea089;
-        store[442] = 32'h003ea489;
-        store[454] = 32'h003ea889;
-        store[455] = 32'h003eac89;
-        store[456] = 32'h003eb089;
-        store[457] = 32'h003eb489;
-        store[458] = 32'h003eb889;
-        store[470] = 32'h003ebc89;
-        store[471] = 32'h003ec089;
-        store[472] = 32'h003ec489;
-        store[473] = 32'h003ec889;
-        store[474] = 32'h003ecc89;
-        store[480] = 32'h0000c043;
-        store[481] = 32'h003e1c83;
-        store[482] = 32'h003e2083;
-        store[483] = 32'h003ed089;
-        store[484] = 32'h001f0089;
+        store[352] = 32'h0014b843;
+        store[353] = 32'h001eb443;
+        store[354] = 32'h000ec043;
+        store[355] = 32'h00000f03;
+        store[356] = 32'h001e3083;
+        store[357] = 32'h003e1c83;
+        store[374] = 32'h003e3089;
+        store[375] = 32'h003e3489;
+        store[376] = 32'h003e3889;
+        store[377] = 32'h003e3c89;
+        store[378] = 32'h003e4089;
+        store[390] = 32'h003e4489;
+        store[391] = 32'h003e4889;
+        store[392] = 32'h003e4c89;
+        store[393] = 32'h003e5089;
+        store[394] = 32'h003e5489;
+        store[406] = 32'h003e5889;
+        store[407] = 32'h003e5c89;
+        store[408] = 32'h003e6089;
+        store[409] = 32'h003e6489;
+        store[410] = 32'h003e6889;
+        store[422] = 32'h003e6c89;
+        store[423] = 32'h003e7089;
+        store[424] = 32'h003e7489;
+        store[425] = 32'h003e7889;
+        store[426] = 32'h003e7c89;
+        store[438] = 32'h003e8089;
+        store[439] = 32'h003e8489;
+        store[440] = 32'h003e8889;
+        store[441] = 32'h003e8c89;
+        store[442] = 32'h003e9089;
+        store[454] = 32'h003e9489;
+        store[455] = 32'h003e9889;
+        store[456] = 32'h003e9c89;
+        store[457] = 32'h003ea089;
+        store[458] = 32'h003ea489;
+        store[470] = 32'h003ea889;
+        store[471] = 32'h003eac89;
+        store[472] = 32'h003eb089;
+        store[473] = 32'h003eb489;
+        store[474] = 32'h003eb889;
+        store[486] = 32'h003ebc89;
+        store[487] = 32'h003ec089;
+        store[488] = 32'h003ec489;
+        store[489] = 32'h003ec889;
+        store[490] = 32'h003ecc89;
+        store[496] = 32'h0000cc43;
+        store[497] = 32'h003e2083;
+        store[498] = 32'h003e2483;
+        store[499] = 32'h003ed089;
+        store[500] = 32'h001f0089;
     end
 
     // The store is read in every cycle, by the access or else by a copy, and each reader takes
@@ -443,15 +458,16 @@ module regs_file (
             20'h00060: page_row = 5'd19;
             20'h00070: page_row = 5'd20;
             20'h00071: page_row = 5'd21;
-            20'h00100: page_row = 5'd22;
-            20'h00101: page_row = 5'd23;
-            20'h00102: page_row = 5'd24;
-            20'h00103: page_row = 5'd25;
-            20'h00104: page_row = 5'd26;
-            20'h00105: page_row = 5'd27;
-            20'h00106: page_row = 5'd28;
-            20'h00107: page_row = 5'd29;
-            20'h00200: page_row = 5'd30;
+            20'h00072: page_row = 5'd22;
+            20'h00100: page_row = 5'd23;
+            20'h00101: page_row = 5'd24;
+            20'h00102: page_row = 5'd25;
+            20'h00103: page_row = 5'd26;
+            20'h00104: page_row = 5'd27;
+            20'h00105: page_row = 5'd28;
+            20'h00106: page_row = 5'd29;
+            20'h00107: page_row = 5'd30;
+            20'h00200: page_row = 5'd31;
             default: page_hit = 1'b0;
         endcase
     end
@@ -512,38 +528,60 @@ module regs_file (
         if (st_write && st_address == 9'd44)
             mac_hi_value <= st_data[15:0];
 
+    reg [15:0] mdio_wdata_value;
+    initial mdio_wdata_value = 16'h0;
+    assign cfg_mdio_wdata = mdio_wdata_value;
+    always @(posedge reg_clk)
+        if (st_write && st_address == 9'd45)
+            mdio_wdata_value <= st_data[15:0];
+
+    reg [10:0] mdio_ctrl_value;
+    initial mdio_ctrl_value = 11'h0;
+    assign cfg_mdio_ctrl = mdio_ctrl_value;
+    always @(posedge reg_clk)
+        if (st_write && st_address == 9'd46)
+            mdio_ctrl_value <= st_data[10:0];
+
     reg [7:0] fe_spi_half_value;
     initial fe_spi_half_value = 8'h4;
     assign cfg_fe_spi_half = fe_spi_half_value;
     always @(posedge reg_clk)
-        if (st_write && st_address == 9'd45)
+        if (st_write && st_address == 9'd47)
             fe_spi_half_value <= st_data[7:0];
+
+    reg [7:0] mdio_half_value;
+    initial mdio_half_value = 8'h1a;
+    assign cfg_mdio_half = mdio_half_value;
+    always @(posedge reg_clk)
+        if (st_write && st_address == 9'd48)
+            mdio_half_value <= st_data[7:0];
 
     reg [2:0] fe_spi_frame24_value;
     initial fe_spi_frame24_value = 3'h7;
     assign cfg_fe_spi_frame24 = fe_spi_frame24_value;
     always @(posedge reg_clk)
-        if (st_write && st_address == 9'd46)
+        if (st_write && st_address == 9'd49)
             fe_spi_frame24_value <= st_data[2:0];
 
     reg [1:0] fe_spi_device_value;
     initial fe_spi_device_value = 2'h0;
     assign cfg_fe_spi_device = fe_spi_device_value;
     always @(posedge reg_clk)
-        if (st_write && st_address == 9'd47)
+        if (st_write && st_address == 9'd50)
             fe_spi_device_value <= st_data[1:0];
 
     reg desc_enable_value;
     initial desc_enable_value = 1'h1;
     assign cfg_desc_enable = desc_enable_value;
     always @(posedge reg_clk)
-        if (st_write && st_address == 9'd48)
+        if (st_write && st_address == 9'd51)
             desc_enable_value <= st_data[0:0];
 
-    reg [2:0] reg_cmd;
+    reg [3:0] reg_cmd;
     assign cmd_soft_reset = reg_cmd[0];
     assign cmd_ht_swap = reg_cmd[1];
     assign cmd_fe_spi_go = reg_cmd[2];
+    assign cmd_mdio_go = reg_cmd[3];
 
     reg refused;
     always @(*) begin
@@ -551,6 +589,7 @@ module regs_file (
         case (entry_index)
             7'd1: refused = busy_ht_swap;
             7'd2: refused = busy_fe_spi_go;
+            7'd3: refused = busy_mdio_go;
             default: ;
         endcase
     end
@@ -4116,7 +4155,7 @@ module regs_file (
     end
 
     // read result from the store, a domain's answer or a reg_clk status
-    reg [9:0] source_pair;
+    reg [10:0] source_pair;
     reg       source_odd;
     wire [31:0] result;
 
@@ -4138,13 +4177,18 @@ module regs_file (
         .S0(), .S1(), .COUT(result_0_2_carry));
     wire result_0_3_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_0_3 (
-        .CIN(result_0_2_carry), .A0(sts_desc_sent[0]), .B0(sts_desc_skipped[0]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[0]), .B1(sts_session[0]), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_0_2_carry), .A0(sts_mdio_status[0]), .B0(sts_desc_sent[0]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[0]), .B1(sts_fe_spi_read[0]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(), .COUT(result_0_3_carry));
-    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_0_4 (
-        .CIN(result_0_3_carry), .A0(sts_domain_status[0]), .B0(sts_ht_status[0]), .C0(source_odd), .D0(source_pair[8]),
-        .A1(sts_ht_live[0]), .B1(1'b0), .C1(source_odd), .D1(source_pair[9]),
-        .S0(), .S1(result[0]), .COUT());
+    wire result_0_4_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_0_4 (
+        .CIN(result_0_3_carry), .A0(sts_session[0]), .B0(sts_mdio_read[0]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(sts_domain_status[0]), .B1(sts_ht_status[0]), .C1(source_odd), .D1(source_pair[9]),
+        .S0(), .S1(), .COUT(result_0_4_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_0_5 (
+        .CIN(result_0_4_carry), .A0(sts_ht_live[0]), .B0(1'b0), .C0(source_odd), .D0(source_pair[10]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[0]), .S1(), .COUT());
     wire result_1_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_1_0 (
         .CIN(1'b0), .A0(word[1]), .B0(adc_rdata[1]), .C0(source_odd), .D0(source_pair[0]),
@@ -4162,13 +4206,13 @@ module regs_file (
         .S0(), .S1(), .COUT(result_1_2_carry));
     wire result_1_3_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_1_3 (
-        .CIN(result_1_2_carry), .A0(sts_desc_sent[1]), .B0(sts_desc_skipped[1]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[1]), .B1(sts_session[1]), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_1_2_carry), .A0(sts_mdio_status[1]), .B0(sts_desc_sent[1]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[1]), .B1(sts_fe_spi_read[1]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(), .COUT(result_1_3_carry));
-    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_1_4 (
-        .CIN(result_1_3_carry), .A0(sts_domain_status[1]), .B0(sts_ht_status[1]), .C0(source_odd), .D0(source_pair[8]),
-        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
-        .S0(result[1]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_1_4 (
+        .CIN(result_1_3_carry), .A0(sts_session[1]), .B0(sts_mdio_read[1]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(sts_domain_status[1]), .B1(sts_ht_status[1]), .C1(source_odd), .D1(source_pair[9]),
+        .S0(), .S1(result[1]), .COUT());
     wire result_2_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_2_0 (
         .CIN(1'b0), .A0(word[2]), .B0(adc_rdata[2]), .C0(source_odd), .D0(source_pair[0]),
@@ -4186,13 +4230,13 @@ module regs_file (
         .S0(), .S1(), .COUT(result_2_2_carry));
     wire result_2_3_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_2_3 (
-        .CIN(result_2_2_carry), .A0(sts_desc_sent[2]), .B0(sts_desc_skipped[2]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[2]), .B1(sts_session[2]), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_2_2_carry), .A0(sts_mdio_status[2]), .B0(sts_desc_sent[2]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[2]), .B1(sts_fe_spi_read[2]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(), .COUT(result_2_3_carry));
-    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_2_4 (
-        .CIN(result_2_3_carry), .A0(sts_domain_status[2]), .B0(sts_ht_status[2]), .C0(source_odd), .D0(source_pair[8]),
-        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
-        .S0(result[2]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_2_4 (
+        .CIN(result_2_3_carry), .A0(sts_session[2]), .B0(sts_mdio_read[2]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(sts_domain_status[2]), .B1(sts_ht_status[2]), .C1(source_odd), .D1(source_pair[9]),
+        .S0(), .S1(result[2]), .COUT());
     wire result_3_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_3_0 (
         .CIN(1'b0), .A0(word[3]), .B0(adc_rdata[3]), .C0(source_odd), .D0(source_pair[0]),
@@ -4210,13 +4254,13 @@ module regs_file (
         .S0(), .S1(), .COUT(result_3_2_carry));
     wire result_3_3_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_3_3 (
-        .CIN(result_3_2_carry), .A0(sts_desc_sent[3]), .B0(sts_desc_skipped[3]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[3]), .B1(sts_session[3]), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_3_2_carry), .A0(sts_mdio_status[3]), .B0(sts_desc_sent[3]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[3]), .B1(sts_fe_spi_read[3]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(), .COUT(result_3_3_carry));
-    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_3_4 (
-        .CIN(result_3_3_carry), .A0(sts_domain_status[3]), .B0(1'b0), .C0(source_odd), .D0(source_pair[8]),
-        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
-        .S0(result[3]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_3_4 (
+        .CIN(result_3_3_carry), .A0(sts_session[3]), .B0(sts_mdio_read[3]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(sts_domain_status[3]), .B1(1'b0), .C1(source_odd), .D1(source_pair[9]),
+        .S0(), .S1(result[3]), .COUT());
     wire result_4_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_4_0 (
         .CIN(1'b0), .A0(word[4]), .B0(adc_rdata[4]), .C0(source_odd), .D0(source_pair[0]),
@@ -4234,13 +4278,13 @@ module regs_file (
         .S0(), .S1(), .COUT(result_4_2_carry));
     wire result_4_3_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_4_3 (
-        .CIN(result_4_2_carry), .A0(sts_desc_sent[4]), .B0(sts_desc_skipped[4]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[4]), .B1(sts_session[4]), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_4_2_carry), .A0(sts_mdio_status[4]), .B0(sts_desc_sent[4]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[4]), .B1(sts_fe_spi_read[4]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(), .COUT(result_4_3_carry));
-    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_4_4 (
-        .CIN(result_4_3_carry), .A0(sts_domain_status[4]), .B0(1'b0), .C0(source_odd), .D0(source_pair[8]),
-        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
-        .S0(result[4]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_4_4 (
+        .CIN(result_4_3_carry), .A0(sts_session[4]), .B0(sts_mdio_read[4]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(sts_domain_status[4]), .B1(1'b0), .C1(source_odd), .D1(source_pair[9]),
+        .S0(), .S1(result[4]), .COUT());
     wire result_5_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_5_0 (
         .CIN(1'b0), .A0(word[5]), .B0(adc_rdata[5]), .C0(source_odd), .D0(source_pair[0]),
@@ -4258,13 +4302,13 @@ module regs_file (
         .S0(), .S1(), .COUT(result_5_2_carry));
     wire result_5_3_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_5_3 (
-        .CIN(result_5_2_carry), .A0(sts_desc_sent[5]), .B0(sts_desc_skipped[5]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[5]), .B1(sts_session[5]), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_5_2_carry), .A0(sts_mdio_status[5]), .B0(sts_desc_sent[5]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[5]), .B1(sts_fe_spi_read[5]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(), .COUT(result_5_3_carry));
-    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_5_4 (
-        .CIN(result_5_3_carry), .A0(sts_domain_status[5]), .B0(1'b0), .C0(source_odd), .D0(source_pair[8]),
-        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
-        .S0(result[5]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_5_4 (
+        .CIN(result_5_3_carry), .A0(sts_session[5]), .B0(sts_mdio_read[5]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(sts_domain_status[5]), .B1(1'b0), .C1(source_odd), .D1(source_pair[9]),
+        .S0(), .S1(result[5]), .COUT());
     wire result_6_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_6_0 (
         .CIN(1'b0), .A0(word[6]), .B0(adc_rdata[6]), .C0(source_odd), .D0(source_pair[0]),
@@ -4282,13 +4326,13 @@ module regs_file (
         .S0(), .S1(), .COUT(result_6_2_carry));
     wire result_6_3_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_6_3 (
-        .CIN(result_6_2_carry), .A0(sts_desc_sent[6]), .B0(sts_desc_skipped[6]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[6]), .B1(sts_session[6]), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_6_2_carry), .A0(sts_mdio_status[6]), .B0(sts_desc_sent[6]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[6]), .B1(sts_fe_spi_read[6]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(), .COUT(result_6_3_carry));
-    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_6_4 (
-        .CIN(result_6_3_carry), .A0(sts_domain_status[6]), .B0(1'b0), .C0(source_odd), .D0(source_pair[8]),
-        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
-        .S0(result[6]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_6_4 (
+        .CIN(result_6_3_carry), .A0(sts_session[6]), .B0(sts_mdio_read[6]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(sts_domain_status[6]), .B1(1'b0), .C1(source_odd), .D1(source_pair[9]),
+        .S0(), .S1(result[6]), .COUT());
     wire result_7_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_7_0 (
         .CIN(1'b0), .A0(word[7]), .B0(adc_rdata[7]), .C0(source_odd), .D0(source_pair[0]),
@@ -4306,13 +4350,13 @@ module regs_file (
         .S0(), .S1(), .COUT(result_7_2_carry));
     wire result_7_3_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_7_3 (
-        .CIN(result_7_2_carry), .A0(sts_desc_sent[7]), .B0(sts_desc_skipped[7]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[7]), .B1(sts_session[7]), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_7_2_carry), .A0(sts_mdio_status[7]), .B0(sts_desc_sent[7]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[7]), .B1(sts_fe_spi_read[7]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(), .COUT(result_7_3_carry));
-    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_7_4 (
-        .CIN(result_7_3_carry), .A0(sts_domain_status[7]), .B0(1'b0), .C0(source_odd), .D0(source_pair[8]),
-        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
-        .S0(result[7]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_7_4 (
+        .CIN(result_7_3_carry), .A0(sts_session[7]), .B0(sts_mdio_read[7]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(sts_domain_status[7]), .B1(1'b0), .C1(source_odd), .D1(source_pair[9]),
+        .S0(), .S1(result[7]), .COUT());
     wire result_8_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_8_0 (
         .CIN(1'b0), .A0(word[8]), .B0(adc_rdata[8]), .C0(source_odd), .D0(source_pair[0]),
@@ -4328,10 +4372,15 @@ module regs_file (
         .CIN(result_8_1_carry), .A0(sts_tx_frames[8]), .B0(sts_requests[8]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[8]), .B1(sts_fe_spi_status[8]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_8_2_carry));
-    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_8_3 (
-        .CIN(result_8_2_carry), .A0(sts_desc_sent[8]), .B0(sts_desc_skipped[8]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[8]), .B1(sts_session[8]), .C1(source_odd), .D1(source_pair[7]),
-        .S0(), .S1(result[8]), .COUT());
+    wire result_8_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_8_3 (
+        .CIN(result_8_2_carry), .A0(sts_mdio_status[8]), .B0(sts_desc_sent[8]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[8]), .B1(sts_fe_spi_read[8]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_8_3_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_8_4 (
+        .CIN(result_8_3_carry), .A0(sts_session[8]), .B0(sts_mdio_read[8]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[8]), .S1(), .COUT());
     wire result_9_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_9_0 (
         .CIN(1'b0), .A0(word[9]), .B0(adc_rdata[9]), .C0(source_odd), .D0(source_pair[0]),
@@ -4347,10 +4396,15 @@ module regs_file (
         .CIN(result_9_1_carry), .A0(sts_tx_frames[9]), .B0(sts_requests[9]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[9]), .B1(sts_fe_spi_status[9]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_9_2_carry));
-    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_9_3 (
-        .CIN(result_9_2_carry), .A0(sts_desc_sent[9]), .B0(sts_desc_skipped[9]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[9]), .B1(sts_session[9]), .C1(source_odd), .D1(source_pair[7]),
-        .S0(), .S1(result[9]), .COUT());
+    wire result_9_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_9_3 (
+        .CIN(result_9_2_carry), .A0(sts_mdio_status[9]), .B0(sts_desc_sent[9]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[9]), .B1(sts_fe_spi_read[9]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_9_3_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_9_4 (
+        .CIN(result_9_3_carry), .A0(sts_session[9]), .B0(sts_mdio_read[9]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[9]), .S1(), .COUT());
     wire result_10_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_10_0 (
         .CIN(1'b0), .A0(word[10]), .B0(adc_rdata[10]), .C0(source_odd), .D0(source_pair[0]),
@@ -4366,10 +4420,15 @@ module regs_file (
         .CIN(result_10_1_carry), .A0(sts_tx_frames[10]), .B0(sts_requests[10]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[10]), .B1(sts_fe_spi_status[10]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_10_2_carry));
-    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_10_3 (
-        .CIN(result_10_2_carry), .A0(sts_desc_sent[10]), .B0(sts_desc_skipped[10]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[10]), .B1(sts_session[10]), .C1(source_odd), .D1(source_pair[7]),
-        .S0(), .S1(result[10]), .COUT());
+    wire result_10_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_10_3 (
+        .CIN(result_10_2_carry), .A0(sts_mdio_status[10]), .B0(sts_desc_sent[10]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[10]), .B1(sts_fe_spi_read[10]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_10_3_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_10_4 (
+        .CIN(result_10_3_carry), .A0(sts_session[10]), .B0(sts_mdio_read[10]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[10]), .S1(), .COUT());
     wire result_11_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_11_0 (
         .CIN(1'b0), .A0(word[11]), .B0(adc_rdata[11]), .C0(source_odd), .D0(source_pair[0]),
@@ -4385,10 +4444,15 @@ module regs_file (
         .CIN(result_11_1_carry), .A0(sts_tx_frames[11]), .B0(sts_requests[11]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[11]), .B1(sts_fe_spi_status[11]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_11_2_carry));
-    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_11_3 (
-        .CIN(result_11_2_carry), .A0(sts_desc_sent[11]), .B0(sts_desc_skipped[11]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[11]), .B1(sts_session[11]), .C1(source_odd), .D1(source_pair[7]),
-        .S0(), .S1(result[11]), .COUT());
+    wire result_11_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_11_3 (
+        .CIN(result_11_2_carry), .A0(sts_mdio_status[11]), .B0(sts_desc_sent[11]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[11]), .B1(sts_fe_spi_read[11]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_11_3_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_11_4 (
+        .CIN(result_11_3_carry), .A0(sts_session[11]), .B0(sts_mdio_read[11]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[11]), .S1(), .COUT());
     wire result_12_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_12_0 (
         .CIN(1'b0), .A0(word[12]), .B0(adc_rdata[12]), .C0(source_odd), .D0(source_pair[0]),
@@ -4404,10 +4468,15 @@ module regs_file (
         .CIN(result_12_1_carry), .A0(sts_tx_frames[12]), .B0(sts_requests[12]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[12]), .B1(sts_fe_spi_status[12]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_12_2_carry));
-    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_12_3 (
-        .CIN(result_12_2_carry), .A0(sts_desc_sent[12]), .B0(sts_desc_skipped[12]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[12]), .B1(sts_session[12]), .C1(source_odd), .D1(source_pair[7]),
-        .S0(), .S1(result[12]), .COUT());
+    wire result_12_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_12_3 (
+        .CIN(result_12_2_carry), .A0(sts_mdio_status[12]), .B0(sts_desc_sent[12]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[12]), .B1(sts_fe_spi_read[12]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_12_3_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_12_4 (
+        .CIN(result_12_3_carry), .A0(sts_session[12]), .B0(sts_mdio_read[12]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[12]), .S1(), .COUT());
     wire result_13_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_13_0 (
         .CIN(1'b0), .A0(word[13]), .B0(adc_rdata[13]), .C0(source_odd), .D0(source_pair[0]),
@@ -4423,10 +4492,15 @@ module regs_file (
         .CIN(result_13_1_carry), .A0(sts_tx_frames[13]), .B0(sts_requests[13]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[13]), .B1(sts_fe_spi_status[13]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_13_2_carry));
-    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_13_3 (
-        .CIN(result_13_2_carry), .A0(sts_desc_sent[13]), .B0(sts_desc_skipped[13]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[13]), .B1(sts_session[13]), .C1(source_odd), .D1(source_pair[7]),
-        .S0(), .S1(result[13]), .COUT());
+    wire result_13_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_13_3 (
+        .CIN(result_13_2_carry), .A0(sts_mdio_status[13]), .B0(sts_desc_sent[13]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[13]), .B1(sts_fe_spi_read[13]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_13_3_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_13_4 (
+        .CIN(result_13_3_carry), .A0(sts_session[13]), .B0(sts_mdio_read[13]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[13]), .S1(), .COUT());
     wire result_14_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_14_0 (
         .CIN(1'b0), .A0(word[14]), .B0(adc_rdata[14]), .C0(source_odd), .D0(source_pair[0]),
@@ -4442,10 +4516,15 @@ module regs_file (
         .CIN(result_14_1_carry), .A0(sts_tx_frames[14]), .B0(sts_requests[14]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[14]), .B1(sts_fe_spi_status[14]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_14_2_carry));
-    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_14_3 (
-        .CIN(result_14_2_carry), .A0(sts_desc_sent[14]), .B0(sts_desc_skipped[14]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[14]), .B1(sts_session[14]), .C1(source_odd), .D1(source_pair[7]),
-        .S0(), .S1(result[14]), .COUT());
+    wire result_14_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_14_3 (
+        .CIN(result_14_2_carry), .A0(sts_mdio_status[14]), .B0(sts_desc_sent[14]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[14]), .B1(sts_fe_spi_read[14]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_14_3_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_14_4 (
+        .CIN(result_14_3_carry), .A0(sts_session[14]), .B0(sts_mdio_read[14]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[14]), .S1(), .COUT());
     wire result_15_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_15_0 (
         .CIN(1'b0), .A0(word[15]), .B0(adc_rdata[15]), .C0(source_odd), .D0(source_pair[0]),
@@ -4461,10 +4540,15 @@ module regs_file (
         .CIN(result_15_1_carry), .A0(sts_tx_frames[15]), .B0(sts_requests[15]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[15]), .B1(sts_fe_spi_status[15]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_15_2_carry));
-    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_15_3 (
-        .CIN(result_15_2_carry), .A0(sts_desc_sent[15]), .B0(sts_desc_skipped[15]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[15]), .B1(sts_session[15]), .C1(source_odd), .D1(source_pair[7]),
-        .S0(), .S1(result[15]), .COUT());
+    wire result_15_3_carry;
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_15_3 (
+        .CIN(result_15_2_carry), .A0(sts_mdio_status[15]), .B0(sts_desc_sent[15]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[15]), .B1(sts_fe_spi_read[15]), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(), .COUT(result_15_3_carry));
+    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_15_4 (
+        .CIN(result_15_3_carry), .A0(sts_session[15]), .B0(sts_mdio_read[15]), .C0(source_odd), .D0(source_pair[8]),
+        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(result[15]), .S1(), .COUT());
     wire result_16_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_16_0 (
         .CIN(1'b0), .A0(word[16]), .B0(adc_rdata[16]), .C0(source_odd), .D0(source_pair[0]),
@@ -4481,8 +4565,8 @@ module regs_file (
         .A1(sts_ht_swaps[16]), .B1(sts_fe_spi_status[16]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_16_2_carry));
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_16_3 (
-        .CIN(result_16_2_carry), .A0(sts_desc_sent[16]), .B0(sts_desc_skipped[16]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[16]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_16_2_carry), .A0(sts_mdio_status[16]), .B0(sts_desc_sent[16]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[16]), .B1(sts_fe_spi_read[16]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(result[16]), .COUT());
     wire result_17_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_17_0 (
@@ -4500,8 +4584,8 @@ module regs_file (
         .A1(sts_ht_swaps[17]), .B1(sts_fe_spi_status[17]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_17_2_carry));
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_17_3 (
-        .CIN(result_17_2_carry), .A0(sts_desc_sent[17]), .B0(sts_desc_skipped[17]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[17]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_17_2_carry), .A0(sts_mdio_status[17]), .B0(sts_desc_sent[17]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[17]), .B1(sts_fe_spi_read[17]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(result[17]), .COUT());
     wire result_18_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_18_0 (
@@ -4519,8 +4603,8 @@ module regs_file (
         .A1(sts_ht_swaps[18]), .B1(sts_fe_spi_status[18]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_18_2_carry));
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_18_3 (
-        .CIN(result_18_2_carry), .A0(sts_desc_sent[18]), .B0(sts_desc_skipped[18]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[18]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_18_2_carry), .A0(sts_mdio_status[18]), .B0(sts_desc_sent[18]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[18]), .B1(sts_fe_spi_read[18]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(result[18]), .COUT());
     wire result_19_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_19_0 (
@@ -4538,8 +4622,8 @@ module regs_file (
         .A1(sts_ht_swaps[19]), .B1(sts_fe_spi_status[19]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_19_2_carry));
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_19_3 (
-        .CIN(result_19_2_carry), .A0(sts_desc_sent[19]), .B0(sts_desc_skipped[19]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[19]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_19_2_carry), .A0(sts_mdio_status[19]), .B0(sts_desc_sent[19]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[19]), .B1(sts_fe_spi_read[19]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(result[19]), .COUT());
     wire result_20_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_20_0 (
@@ -4557,8 +4641,8 @@ module regs_file (
         .A1(sts_ht_swaps[20]), .B1(sts_fe_spi_status[20]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_20_2_carry));
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_20_3 (
-        .CIN(result_20_2_carry), .A0(sts_desc_sent[20]), .B0(sts_desc_skipped[20]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[20]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_20_2_carry), .A0(sts_mdio_status[20]), .B0(sts_desc_sent[20]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[20]), .B1(sts_fe_spi_read[20]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(result[20]), .COUT());
     wire result_21_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_21_0 (
@@ -4576,8 +4660,8 @@ module regs_file (
         .A1(sts_ht_swaps[21]), .B1(sts_fe_spi_status[21]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_21_2_carry));
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_21_3 (
-        .CIN(result_21_2_carry), .A0(sts_desc_sent[21]), .B0(sts_desc_skipped[21]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[21]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_21_2_carry), .A0(sts_mdio_status[21]), .B0(sts_desc_sent[21]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[21]), .B1(sts_fe_spi_read[21]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(result[21]), .COUT());
     wire result_22_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_22_0 (
@@ -4595,8 +4679,8 @@ module regs_file (
         .A1(sts_ht_swaps[22]), .B1(sts_fe_spi_status[22]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_22_2_carry));
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_22_3 (
-        .CIN(result_22_2_carry), .A0(sts_desc_sent[22]), .B0(sts_desc_skipped[22]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[22]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_22_2_carry), .A0(sts_mdio_status[22]), .B0(sts_desc_sent[22]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[22]), .B1(sts_fe_spi_read[22]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(result[22]), .COUT());
     wire result_23_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_23_0 (
@@ -4614,8 +4698,8 @@ module regs_file (
         .A1(sts_ht_swaps[23]), .B1(sts_fe_spi_status[23]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_23_2_carry));
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_23_3 (
-        .CIN(result_23_2_carry), .A0(sts_desc_sent[23]), .B0(sts_desc_skipped[23]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(sts_fe_spi_read[23]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .CIN(result_23_2_carry), .A0(sts_mdio_status[23]), .B0(sts_desc_sent[23]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[23]), .B1(sts_fe_spi_read[23]), .C1(source_odd), .D1(source_pair[7]),
         .S0(), .S1(result[23]), .COUT());
     wire result_24_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_24_0 (
@@ -4632,10 +4716,10 @@ module regs_file (
         .CIN(result_24_1_carry), .A0(sts_tx_frames[24]), .B0(sts_requests[24]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[24]), .B1(sts_fe_spi_status[24]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_24_2_carry));
-    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_24_3 (
-        .CIN(result_24_2_carry), .A0(sts_desc_sent[24]), .B0(sts_desc_skipped[24]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
-        .S0(result[24]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_24_3 (
+        .CIN(result_24_2_carry), .A0(sts_mdio_status[24]), .B0(sts_desc_sent[24]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[24]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[24]), .COUT());
     wire result_25_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_25_0 (
         .CIN(1'b0), .A0(word[25]), .B0(adc_rdata[25]), .C0(source_odd), .D0(source_pair[0]),
@@ -4651,10 +4735,10 @@ module regs_file (
         .CIN(result_25_1_carry), .A0(sts_tx_frames[25]), .B0(sts_requests[25]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[25]), .B1(sts_fe_spi_status[25]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_25_2_carry));
-    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_25_3 (
-        .CIN(result_25_2_carry), .A0(sts_desc_sent[25]), .B0(sts_desc_skipped[25]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
-        .S0(result[25]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_25_3 (
+        .CIN(result_25_2_carry), .A0(sts_mdio_status[25]), .B0(sts_desc_sent[25]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[25]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[25]), .COUT());
     wire result_26_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_26_0 (
         .CIN(1'b0), .A0(word[26]), .B0(adc_rdata[26]), .C0(source_odd), .D0(source_pair[0]),
@@ -4670,10 +4754,10 @@ module regs_file (
         .CIN(result_26_1_carry), .A0(sts_tx_frames[26]), .B0(sts_requests[26]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[26]), .B1(sts_fe_spi_status[26]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_26_2_carry));
-    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_26_3 (
-        .CIN(result_26_2_carry), .A0(sts_desc_sent[26]), .B0(sts_desc_skipped[26]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
-        .S0(result[26]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_26_3 (
+        .CIN(result_26_2_carry), .A0(sts_mdio_status[26]), .B0(sts_desc_sent[26]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[26]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[26]), .COUT());
     wire result_27_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_27_0 (
         .CIN(1'b0), .A0(word[27]), .B0(adc_rdata[27]), .C0(source_odd), .D0(source_pair[0]),
@@ -4689,10 +4773,10 @@ module regs_file (
         .CIN(result_27_1_carry), .A0(sts_tx_frames[27]), .B0(sts_requests[27]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[27]), .B1(sts_fe_spi_status[27]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_27_2_carry));
-    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_27_3 (
-        .CIN(result_27_2_carry), .A0(sts_desc_sent[27]), .B0(sts_desc_skipped[27]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
-        .S0(result[27]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_27_3 (
+        .CIN(result_27_2_carry), .A0(sts_mdio_status[27]), .B0(sts_desc_sent[27]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[27]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[27]), .COUT());
     wire result_28_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_28_0 (
         .CIN(1'b0), .A0(word[28]), .B0(adc_rdata[28]), .C0(source_odd), .D0(source_pair[0]),
@@ -4708,10 +4792,10 @@ module regs_file (
         .CIN(result_28_1_carry), .A0(sts_tx_frames[28]), .B0(sts_requests[28]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[28]), .B1(sts_fe_spi_status[28]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_28_2_carry));
-    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_28_3 (
-        .CIN(result_28_2_carry), .A0(sts_desc_sent[28]), .B0(sts_desc_skipped[28]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
-        .S0(result[28]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_28_3 (
+        .CIN(result_28_2_carry), .A0(sts_mdio_status[28]), .B0(sts_desc_sent[28]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[28]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[28]), .COUT());
     wire result_29_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_29_0 (
         .CIN(1'b0), .A0(word[29]), .B0(adc_rdata[29]), .C0(source_odd), .D0(source_pair[0]),
@@ -4727,10 +4811,10 @@ module regs_file (
         .CIN(result_29_1_carry), .A0(sts_tx_frames[29]), .B0(sts_requests[29]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[29]), .B1(sts_fe_spi_status[29]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_29_2_carry));
-    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_29_3 (
-        .CIN(result_29_2_carry), .A0(sts_desc_sent[29]), .B0(sts_desc_skipped[29]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
-        .S0(result[29]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_29_3 (
+        .CIN(result_29_2_carry), .A0(sts_mdio_status[29]), .B0(sts_desc_sent[29]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[29]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[29]), .COUT());
     wire result_30_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_30_0 (
         .CIN(1'b0), .A0(word[30]), .B0(adc_rdata[30]), .C0(source_odd), .D0(source_pair[0]),
@@ -4746,10 +4830,10 @@ module regs_file (
         .CIN(result_30_1_carry), .A0(sts_tx_frames[30]), .B0(sts_requests[30]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[30]), .B1(sts_fe_spi_status[30]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_30_2_carry));
-    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_30_3 (
-        .CIN(result_30_2_carry), .A0(sts_desc_sent[30]), .B0(sts_desc_skipped[30]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
-        .S0(result[30]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_30_3 (
+        .CIN(result_30_2_carry), .A0(sts_mdio_status[30]), .B0(sts_desc_sent[30]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[30]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[30]), .COUT());
     wire result_31_0_carry;
     CCU2C #(.INIT0(16'h35ff), .INIT1(16'h35ff), .INJECT1_0("NO"), .INJECT1_1("NO")) result_31_0 (
         .CIN(1'b0), .A0(word[31]), .B0(adc_rdata[31]), .C0(source_odd), .D0(source_pair[0]),
@@ -4765,10 +4849,10 @@ module regs_file (
         .CIN(result_31_1_carry), .A0(sts_tx_frames[31]), .B0(sts_requests[31]), .C0(source_odd), .D0(source_pair[4]),
         .A1(sts_ht_swaps[31]), .B1(sts_fe_spi_status[31]), .C1(source_odd), .D1(source_pair[5]),
         .S0(), .S1(), .COUT(result_31_2_carry));
-    CCU2C #(.INIT0(16'hca00), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) result_31_3 (
-        .CIN(result_31_2_carry), .A0(sts_desc_sent[31]), .B0(sts_desc_skipped[31]), .C0(source_odd), .D0(source_pair[6]),
-        .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
-        .S0(result[31]), .S1(), .COUT());
+    CCU2C #(.INIT0(16'h35ff), .INIT1(16'hca00), .INJECT1_0("NO"), .INJECT1_1("NO")) result_31_3 (
+        .CIN(result_31_2_carry), .A0(sts_mdio_status[31]), .B0(sts_desc_sent[31]), .C0(source_odd), .D0(source_pair[6]),
+        .A1(sts_desc_skipped[31]), .B1(1'b0), .C1(source_odd), .D1(source_pair[7]),
+        .S0(), .S1(result[31]), .COUT());
 `else
     reg [31:0] result_or;
 
@@ -4786,13 +4870,15 @@ module regs_file (
         result_or[31:0] = result_or[31:0] | (sts_requests & {32{source_pair[4] & source_odd}});
         result_or[31:0] = result_or[31:0] | (sts_ht_swaps & {32{source_pair[5] & !source_odd}});
         result_or[31:0] = result_or[31:0] | (sts_fe_spi_status & {32{source_pair[5] & source_odd}});
-        result_or[31:0] = result_or[31:0] | (sts_desc_sent & {32{source_pair[6] & !source_odd}});
-        result_or[31:0] = result_or[31:0] | (sts_desc_skipped & {32{source_pair[6] & source_odd}});
-        result_or[23:0] = result_or[23:0] | (sts_fe_spi_read & {24{source_pair[7] & !source_odd}});
-        result_or[15:0] = result_or[15:0] | (sts_session & {16{source_pair[7] & source_odd}});
-        result_or[7:0] = result_or[7:0] | (sts_domain_status & {8{source_pair[8] & !source_odd}});
-        result_or[2:0] = result_or[2:0] | (sts_ht_status & {3{source_pair[8] & source_odd}});
-        result_or[0:0] = result_or[0:0] | (sts_ht_live & {1{source_pair[9] & !source_odd}});
+        result_or[31:0] = result_or[31:0] | (sts_mdio_status & {32{source_pair[6] & !source_odd}});
+        result_or[31:0] = result_or[31:0] | (sts_desc_sent & {32{source_pair[6] & source_odd}});
+        result_or[31:0] = result_or[31:0] | (sts_desc_skipped & {32{source_pair[7] & !source_odd}});
+        result_or[23:0] = result_or[23:0] | (sts_fe_spi_read & {24{source_pair[7] & source_odd}});
+        result_or[15:0] = result_or[15:0] | (sts_session & {16{source_pair[8] & !source_odd}});
+        result_or[15:0] = result_or[15:0] | (sts_mdio_read & {16{source_pair[8] & source_odd}});
+        result_or[7:0] = result_or[7:0] | (sts_domain_status & {8{source_pair[9] & !source_odd}});
+        result_or[2:0] = result_or[2:0] | (sts_ht_status & {3{source_pair[9] & source_odd}});
+        result_or[0:0] = result_or[0:0] | (sts_ht_live & {1{source_pair[10] & !source_odd}});
     end
 
     assign result = result_or;
@@ -4875,13 +4961,13 @@ module regs_file (
             acc_status <= ST_OK;
             acc_rdata <= 32'd0;
             status <= ST_OK;
-            source_pair <= 10'd0;
+            source_pair <= 11'd0;
             source_odd <= 1'b0;
             op_start <= 4'd0;
             op_domain <= 4'd0;
             op_kind <= KIND_WRITE;
             op_index <= 7'd0;
-            reg_cmd <= 3'd0;
+            reg_cmd <= 4'd0;
             restart <= 1'b0;
             copy_slot <= 6'd0;
         end else begin
@@ -4889,7 +4975,7 @@ module regs_file (
             st_read <= 1'b0;
             st_write <= 1'b0;
             op_start <= 4'd0;
-            reg_cmd <= 3'd0;
+            reg_cmd <= 4'd0;
             restart <= 1'b0;
             case (phase)
                 P_IDLE:
@@ -4984,6 +5070,8 @@ module regs_file (
                                 7'd11: begin source_pair[8] <= 1'b1; source_odd <= 1'b0; end
                                 7'd12: begin source_pair[8] <= 1'b1; source_odd <= 1'b1; end
                                 7'd13: begin source_pair[9] <= 1'b1; source_odd <= 1'b0; end
+                                7'd14: begin source_pair[9] <= 1'b1; source_odd <= 1'b1; end
+                                7'd15: begin source_pair[10] <= 1'b1; source_odd <= 1'b0; end
                                 default: ;
                             endcase
                             phase <= P_READ;
@@ -4997,7 +5085,7 @@ module regs_file (
                             phase <= P_HOLD;
                         end
                         A_COMMAND, A_SOFT: begin
-                            for (n = 0; n < 3; n = n + 1)
+                            for (n = 0; n < 4; n = n + 1)
                                 if (entry_index == n[6:0])
                                     reg_cmd[n] <= 1'b1;
                             if (plan == A_SOFT) begin
@@ -5045,13 +5133,13 @@ module regs_file (
                     acc_done <= 1'b1;
                     acc_status <= status;
                     acc_rdata <= result;
-                    source_pair <= 10'd0;
+                    source_pair <= 11'd0;
                     phase <= P_IDLE;
                 end
 
                 // soft reset copies each reset value to its slot
                 P_COPY:
-                    if (copy_slot == 6'd49) begin
+                    if (copy_slot == 6'd52) begin
                         copying <= 1'b0;
                         restart <= 1'b1;
                         acc_done <= 1'b1;
