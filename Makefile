@@ -59,7 +59,7 @@ pnr-s%:
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/s$(SEED)g$(SPEED)/$(TOP).config $(BUILD)/pnr/s$(SEED)g$(SPEED)/$(TOP).bit
 
-release: lint unit-tests tb-top-full tb-cover tb-netlist tb-icarus pnr-seeds bitstream model
+release: lint unit-tests tb-top-full tb-cover tb-netlist tb-icarus ooc pnr-seeds bitstream model
 	@python3 scripts/summary.py $(BUILD)/results
 
 clean-stamps:
