@@ -38,6 +38,8 @@ latency-phase33     +test=latency,+CLKDIVF_START_RANDOM=11,+adc_offset=3.3
 latency-phase61     +test=latency,+CLKDIVF_START_RANDOM=7,+adc_offset=6.1
 latency-phase89     +test=latency,+CLKDIVF_START_RANDOM=3,+adc_offset=8.9
 latency-trim40      +test=latency,+CLKDIVF_START_RANDOM=3,+adc_offset=8.9,+trim=40
+trim-low            +test=trim,+CLKDIVF_START_RANDOM=5,+adc_offset=1.7
+trim-high           +test=trim,+CLKDIVF_START_RANDOM=9,+adc_offset=6.1
 latency-dco         +test=latency,+CLKDIVF_START_RANDOM=9,+adc_dco=2.1,+adc_offset=1.7
 skew-late           +test=skew,+adc_skew3=2.5
 skew-reference      +test=skew,+adc_skew0=2.5,+adc_skew4=1.0
@@ -58,6 +60,9 @@ no-sys-slip@clock_gen.v@s/div_alignwd     <= 1'b1;/div_alignwd     <= 1'b0;/@pll
 no-adc-div-slip@adc_capture.v@s/div_alignwd  <= 1'b1;/div_alignwd  <= 1'b0;/@latency-random
 lane-slip-count@adc_capture.v@s/\(2'd0 - boundary_now/(2'd1 - boundary_now/@skew-late
 fall-compensation@sample_crossing.v@s/\+ \{4'd0, before_half\}/+ 5'd0/@latency-phase33
+trim-sign@sample_crossing.v@s/sts_cap_phase - cfg_cap_trim/sts_cap_phase + cfg_cap_trim/@trim-low
+trim-direction@sample_crossing.v@s/sts_cap_phase < cfg_cap_trim/sts_cap_phase > cfg_cap_trim/@trim-high
+aligned-after-reset@adc_capture.v@s/cap_aligned   <= 1'b0;/cap_aligned   <= 1'b1;/@latency-start0
 trim-ignored@sample_crossing.v@s/sts_cap_phase < cfg_cap_trim/1'b0/@latency-trim40
 no-distance-check@sample_crossing.v@s/distance_ok <= distance_old >= distance_low/distance_ok <= 1'b1 || distance_old >= distance_low/@drift-slow
 tx-rounding@dac_playback.v@s/25'sd8;/25'sd7;/@playback-start0

@@ -335,6 +335,39 @@ module tb_capture;
         end
     endtask
 
+    // Normal data runs on through the reset, and the test pattern and align_req
+    // come with the first adc_clk edge after it.
+    reg watch_valid = 1'b0;
+    reg valid_unaligned = 1'b0;
+
+    always @(posedge adc_clk)
+        if (watch_valid && (adc_valid !== 1'b0 || rx_valid !== 1'b0))
+            valid_unaligned <= 1'b1;
+
+    task realign_first_cycle;
+        real start;
+        begin
+            adc_arst = 1'b0;
+            @(negedge adc_rst);
+            normal_data = 1'b0;
+            adc_pattern = 1'b1;
+            align_req = 1'b1;
+            watch_valid = 1'b1;
+            valid_unaligned = 1'b0;
+            start = $realtime;
+            while (!align_done && $realtime - start < 20000.0)
+                #50.0;
+            watch_valid = 1'b0;
+            check(!valid_unaligned, "no sample valid from the end of the adc_clk reset to the alignment");
+            check(align_done === 1'b1, "alignment requested in the first cycle after the reset finishes");
+            check(align_ok === 1'b1, "alignment requested in the first cycle after the reset succeeds");
+            align_req = 1'b0;
+            adc_pattern = 1'b0;
+            #100.0;
+            normal_data = 1'b1;
+        end
+    endtask
+
     task power_up;
         begin
             adc_running = 1'b1;
@@ -392,10 +425,15 @@ module tb_capture;
                 #1234.5;
                 adc_arst = 1'b1;
                 #300.0;
-                adc_arst = 1'b0;
-                #2000.0;
-                realign;
-                expect_release("adc_clk reset");
+                if (round == 1) begin
+                    realign_first_cycle;
+                    expect_release("adc_clk reset, align_req in first cycle");
+                end else begin
+                    adc_arst = 1'b0;
+                    #2000.0;
+                    realign;
+                    expect_release("adc_clk reset");
+                end
                 #777.7;
                 sys_arst = 1'b1;
                 #100.0;
@@ -419,6 +457,8 @@ module tb_capture;
             check(window_errors == 0, "crossing delay within its window");
             check(capture_errors == 0, "pins to crossing write as derived");
             check(released > 1000, "samples released");
+        end else if (test == "trim") begin
+            run_trim;
         end else if (test == "skew") begin
             run_skew;
         end else if (test == "drift") begin
@@ -521,6 +561,84 @@ module tb_capture;
                 $display("after PLL0 reset %0d: %0.3f ns before CLKOS, %0.3f ns before ref_clk, %0d slips",
                          k, early, to_ref, sys_align_slips);
             end
+        end
+    endtask
+
+    // trim on either side of the phase
+    real    last_adc_rise;
+    real    adc_to_sys;
+
+    always @(posedge adc_clk) last_adc_rise = $realtime;
+    always @(posedge sys_clk) adc_to_sys = $realtime - last_adc_rise;
+
+    function integer circular;
+        input integer a;
+        input integer b;
+        integer d;
+        begin
+            d = (a - b) % 64;
+            if (d < 0)
+                d = d + 64;
+            circular = d > 32 ? 64 - d : d;
+        end
+    endfunction
+
+    // A trim at or below the phase keeps the first adc_clk edge before the
+    // sys_clk edge, and one above it moves the release to the edge before,
+    // one sample later.
+    task trim_release;
+        input integer offset;
+        input integer phase;
+        input real    base_latency;
+        real    expected;
+        integer expected_margin;
+        begin
+            sys_arst = 1'b1;
+            #100.0;
+            cap_trim = (phase + offset + 64) % 64;
+            sys_arst = 1'b0;
+            wait_open(100.0);
+            check(xs_open === 1'b1, "crossing opens within 100 us after the trim change");
+            #2000.0;
+            expected = base_latency + (cap_trim > $rtoi(adc_to_sys * 6.4 + 0.5) % 64 ? 10.0 : 0.0);
+            expected_margin = offset < 0 ? -offset : offset;
+            $display("trim %0d (phase %0d %s %0d): latency %0.3f ns, expected %0.3f ns, margin %0d",
+                     cap_trim, phase, offset < 0 ? "-" : "+", expected_margin, period_latency, expected,
+                     sts_cap_margin);
+            check(period_latency > expected - 0.001 && period_latency < expected + 0.001,
+                  "latency one sample longer exactly when the trim lies above the phase");
+            check(sts_cap_margin == circular(sts_cap_phase, cap_trim),
+                  "CAP_MARGIN is the circular distance from CAP_PHASE to CAP_TRIM");
+            check(circular(sts_cap_margin, expected_margin) <= 1, "CAP_MARGIN within a step of the offset");
+        end
+    endtask
+
+    task run_trim;
+        integer phase;
+        integer measured;
+        real    base_latency;
+        begin
+            cap_trim = 6'd0;
+            power_up;
+            expect_release("power-up at trim 0");
+            base_latency = period_latency;
+            phase = sts_cap_phase_used;
+            measured = $rtoi(adc_to_sys * 6.4 + 0.5) % 64;
+            $display("phase %0d, adc_clk to sys_clk %0.3f ns (%0d steps)", phase, adc_to_sys, measured);
+            check(circular(phase, measured) <= 1, "CAP_PHASE within a step of the adc_clk to sys_clk delay");
+            check(sts_cap_margin == circular(sts_cap_phase, 0),
+                  "CAP_MARGIN at trim 0 is the distance of the phase from 0");
+            if (phase < 7 || (phase > 25 && phase < 39) || phase > 57)
+                give_up("the phase must lie 7 steps from 0 and 32 for this test");
+            trim_release(5, phase, base_latency);
+            trim_release(-5, phase, base_latency);
+            trim_release(20, phase, base_latency);
+            trim_release(-20, phase, base_latency);
+            check(sts_cap_slips == 16'd0, "no slip counted");
+            check(broken == 0, "every release continuous in sample and timestamp");
+            check(window_errors == 0, "crossing delay within its window at every trim");
+            check(capture_errors == 0, "pins to crossing write as derived");
+            check(restores_checked == 5 && restores_wrong == 0, "timestamp restored after every sys_clk reset");
         end
     endtask
 

@@ -88,7 +88,10 @@ def domain_reset(domain):
         data["pulses"] = pulse_train(rng, 300, samples - 1100, 650, hops)
         data["targets"] = [target(150.0), target(1000.5, gain=20000, phase=777)]
         data["events"].append({"at": reset_at, "kind": "reset", "domain": domain, "length_ns": 300})
-        if domain in RECOVERY:
+        # A mon_clk reset stops the DAC edge clock at once, which cuts the word then leaving the pins.
+        if domain == "mon":
+            quiet(data, reset_at - 2, RECOVERY[domain] + 2)
+        elif domain in RECOVERY:
             quiet(data, reset_at, RECOVERY[domain])
         return calibrate(data, hops, rng)
     return build
@@ -262,7 +265,7 @@ SCENARIOS = {
     "top_domain_in_reset": protocol("domain_in_reset", 18000, quiet_for=RECOVERY["sys"] + 2000),
     "top_pending_commit": protocol("pending_commit", 8000, at=1300, long_pulse=True),
     "top_reg_reset_mirrored_write": protocol(
-        "reg_reset_mirrored_write", 8000, mask_for=4000,
+        "reg_reset_mirrored_write", 14000, mask_for=9000,
         events=[{"kind": "write", "name": "TX_OFFSET_I", "data": 0x123}]),
     "top_reg_reset_while_draining": protocol("reg_reset_while_draining", 8000, banks="same"),
     "top_reg_reset_after_live_bank": protocol("reg_reset_after_live_bank", 8000, banks="same"),
@@ -291,6 +294,7 @@ SCENARIOS = {
     "top_sram_reset_5ms": sram_reset_long,
     "top_sram_reset_reads_in_flight": sram_resets(5, 150.0),
     "top_lost_restart_marker": sram_resets(2, 40.0),
+    "top_eth_reset_first_frame": protocol("eth_reset_first_frame", 5000),
 }
 
 
@@ -310,7 +314,7 @@ CASES = [
     case("reset_sram", "top_reset_sram", probes=True, plusargs=["+sram_random=5"]),
     case("reset_reg", "top_reset_reg", probes=True),
     case("reset_eth", "top_reset_eth", sets=("full",), probes=True),
-    case("reset_mon", "top_reset_mon", sets=("full",), probes=True),
+    case("reset_mon", "top_reset_mon", probes=True),
     case("clock_loss", "top_clock_loss"),
     case("adc_clock_loss", "top_adc_clock_loss", sets=("full",)),
     case("drift", "top_drift"),
@@ -334,6 +338,7 @@ CASES = [
     case("second_restore", "top_second_restore", probes=True),
     case("pending_overtakes_restore", "top_pending_overtakes_restore", probes=True),
     case("reg_reset_after_take", "top_reg_reset_after_take", probes=True),
+    case("eth_reset_first_frame", "top_eth_reset_first_frame", probes=True),
     case("gain_only_commit", "top_gain_only_commit", sets=("full",)),
     case("delay_steps", "top_delay_steps", sets=("full",)),
     case("range_rate", "top_range_rate", sets=("full",), timeout_us=20000),

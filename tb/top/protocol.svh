@@ -172,7 +172,8 @@
 
     // Sends the queued operations and repeats the request with the same number
     // while no answer comes.
-    task automatic serve_access(input integer client, output bit [7:0] status, input integer retries);
+    task automatic serve_access(input integer client, output bit [7:0] status, input integer retries,
+                                input real limit_ns);
         bytes_t    payload;
         bit        arrived;
         bit [15:0] session;
@@ -184,7 +185,7 @@
             if (attempt > 0)
                 pc_retries++;
             send_udp(client_port[client], encode_access(client));
-            wait_response(client_port[client], response_timeout_ns, payload, arrived);
+            wait_response(client_port[client], limit_ns, payload, arrived);
             if (!arrived)
                 continue;
             last_response = payload;
@@ -205,6 +206,7 @@
     // compiled bench however many places ask for a request.
     integer   job_client[$];
     integer   job_retries[$];
+    real      job_limit[$];
     bit       job_open[$];
     integer   jobs_posted;
     integer   jobs_done;
@@ -218,20 +220,23 @@
             if (job_open[0])
                 serve_open(job_client[0]);
             else
-                serve_access(job_client[0], job_status, job_retries[0]);
+                serve_access(job_client[0], job_status, job_retries[0], job_limit[0]);
             void'(job_client.pop_front());
             void'(job_retries.pop_front());
+            void'(job_limit.pop_front());
             void'(job_open.pop_front());
             jobs_done++;
         end
     end
 
-    task automatic post_job(input integer client, input integer retries, input bit open);
+    task automatic post_job(input integer client, input integer retries, input bit open,
+                            input real limit_ns = 0.0);
         integer ticket;
         ticket = jobs_posted;
         jobs_posted++;
         job_client.push_back(client);
         job_retries.push_back(retries);
+        job_limit.push_back(limit_ns > 0.0 ? limit_ns : response_timeout_ns);
         job_open.push_back(open);
         wait (jobs_done > ticket);
     endtask
@@ -240,8 +245,10 @@
         post_job(client, 0, 1'b1);
     endtask
 
-    task automatic transact(input integer client, output bit [7:0] status, input integer retries = 3);
-        post_job(client, retries, 1'b0);
+    // limit_ns shortens the wait for an answer that a reset is known to cut off
+    task automatic transact(input integer client, output bit [7:0] status, input integer retries = 3,
+                            input real limit_ns = 0.0);
+        post_job(client, retries, 1'b0, limit_ns);
         status = job_status;
     endtask
 
@@ -393,6 +400,7 @@
             "adc": address = address_of("DET_PULSES");
             "sys": address = address_of("PULSES");
             "sram": address = address_of("SRAM_WRITES");
+            "mon": address = address_of("SUP_STATE");
             default: return;
         endcase
         for (int attempt = 0; attempt < 100; attempt++) begin

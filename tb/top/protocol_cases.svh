@@ -326,30 +326,152 @@
             pc_fail($sformatf("read after a reg_clk reset answered %s", status_name(status)));
     endtask
 
+    // The reg_clk reset of each round falls 2 * round reg_clk cycles after the
+    // sys_clk mirror fetches the stored word, so the rounds place it before,
+    // during and after the transfer to sys_clk. The answer is cut off with the
+    // reset, so the request waits for it only a few microseconds.
     task automatic case_mirrored_write(input bit [31:0] final_value);
+`ifdef TB_PROBES
         bit [7:0]  status;
         bit [31:0] value;
-        for (int round = 0; round < 6; round++) begin
+        bit [31:0] written;
+        bit [15:0] copy_at_reset;
+        bit        fetched;
+        integer    cut_off;
+        cut_off = 0;
+        for (int round = 0; round < 8; round++) begin
+            written = round == 7 ? final_value : 32'(16 * (round + 1));
             clear_ops();
-            add_write(address_of("TX_OFFSET_I"), round == 5 ? final_value : 32'(round * 16));
+            add_write(address_of("TX_OFFSET_I"), written);
+            fetched = 1'b0;
             fork
-                transact(0, status, 0);
+                transact(0, status, 0, 5000.0);
                 begin
-                    #(600.0 + 150.0 * round);
-                    force_reset("reg", 200.0);
+                    fork
+                        @(posedge `PROBE_SYS_FETCH) fetched = 1'b1;
+                        #5000.0;
+                    join_any
+                    disable fork;
+                    if (fetched) begin
+                        repeat (2 * round) @(posedge `PROBE_REG_CLK);
+                        copy_at_reset = `PROBE_TX_OFFSET_I;
+                        force_reset("reg", 200.0);
+                    end
                 end
             join
-            #3000.0;
+            if (!fetched) begin
+                pc_fail($sformatf("round %0d: the write of TX_OFFSET_I never reached the sys_clk mirror", round));
+                return;
+            end
+            if (copy_at_reset != written[15:0])
+                cut_off++;
+            #2000.0;
             reopen_after_reg_reset();
-        end
-        pc_read_checked("TX_OFFSET_I", value);
-        if (value != final_value) begin
-            pc_write_checked(address_of("TX_OFFSET_I"), final_value);
             pc_read_checked("TX_OFFSET_I", value);
+            $display("NOTE round %0d: reset %0d cycles after the fetch, sys_clk copy 0x%04x at the reset, %s",
+                     round, 2 * round, copy_at_reset,
+                     $sformatf("0x%04x after the replay, TX_OFFSET_I 0x%04x (%s)", `PROBE_TX_OFFSET_I, value,
+                               status_name(status)));
+            if (value != written)
+                pc_fail($sformatf("round %0d: TX_OFFSET_I reads 0x%0x after the reset, 0x%0x was stored",
+                                  round, value, written));
+            if (`PROBE_TX_OFFSET_I != written[15:0])
+                pc_fail($sformatf("round %0d: the sys_clk copy of TX_OFFSET_I holds 0x%04x, reg_clk 0x%04x",
+                                  round, `PROBE_TX_OFFSET_I, written[15:0]));
         end
-        if (value != final_value)
-            pc_fail("TX_OFFSET_I does not hold the last value written");
+        if (cut_off == 0)
+            pc_fail("no reset cut off a write before sys_clk took it");
         clear_ops();
+`else
+        pc_fail("the mirrored write needs the probe build");
+`endif
+    endtask
+
+    // eth_rx_clk reset in the middle of a request, then a request whose first
+    // byte is taken on the first eth_rx_clk edge after a reset
+    task automatic eth_reset_pulse(input real length_ns);
+`ifdef TB_PROBES
+        force `PROBE_ETH_ARST = 1'b1;
+        #(length_ns);
+        release `PROBE_ETH_ARST;
+`endif
+    endtask
+
+    task automatic read_identity_answer(input string what, input bytes_t answer);
+        bit [7:0]  status;
+        bit [15:0] session;
+        bit [15:0] number;
+        bit [31:0] nonce;
+        decode_response(answer, TYPE_ACCESS, status, session, number, nonce);
+        expect_status(what, status, ST_OK);
+        if (status == ST_OK) begin
+            client_number[0]++;
+            if (op_status[0] != ST_OK || op_result[0][31:16] != 16'h4452)
+                pc_fail($sformatf("%s: ID read answered %s, 0x%08x", what, status_name(op_status[0]),
+                                  op_result[0]));
+        end
+    endtask
+
+    task automatic case_eth_reset_first_frame();
+`ifdef TB_PROBES
+        bytes_t    request;
+        bytes_t    answer;
+        bit        arrived;
+        bit [7:0]  status;
+        bit        on_first_edge;
+        bit [31:0] dropped_before;
+        bit [31:0] dropped_after;
+
+        // the request in reception is lost, the tail after the reset is dropped, a repeat runs
+        clear_ops();
+        add_read(address_of("ID"));
+        request = encode_access(0);
+        send_udp(client_port[0], request);
+        #300.0;
+        eth_reset_pulse(100.0);
+        wait_response(client_port[0], 10000.0, answer, arrived);
+        if (arrived)
+            pc_fail("a request cut by an eth_rx_clk reset was answered");
+        transact(0, status, 2);
+        expect_status("repeat of the request cut by the reset", status, ST_OK);
+        if (status == ST_OK && op_result[0][31:16] != 16'h4452)
+            pc_fail($sformatf("ID reads 0x%08x after the eth_rx_clk reset", op_result[0]));
+
+        // The preamble is queued as the reset falls, so the PHY presents its first
+        // nibble for the next rising edge. The image may drop that frame while its
+        // receive FIFO reopens, but must count it.
+        pc_read_checked("RX_DROPPED", dropped_before);
+        wait (!phy.sending());
+        #1000.0;
+        fork
+            eth_reset_pulse(100.0);
+        join_none
+        @(negedge `PROBE_ETH_RST);
+        clear_ops();
+        add_read(address_of("ID"));
+        request = encode_access(0);
+        send_udp(client_port[0], request);
+        @(posedge rgmii_rxc);
+        on_first_edge = rgmii_rx_ctl === 1'b1;
+        if (!on_first_edge)
+            pc_fail("the request does not start on the first eth_rx_clk edge after the reset");
+        wait_response(client_port[0], 20000.0, answer, arrived);
+        if (arrived) begin
+            read_identity_answer("request in the first cycle after an eth_rx_clk reset", answer);
+            $display("NOTE the request in the first cycle after the eth_rx_clk reset was answered");
+        end else begin
+            $display("NOTE the request in the first cycle after the eth_rx_clk reset was dropped");
+            transact(0, status, 2);
+            expect_status("repeat of the request dropped after the reset", status, ST_OK);
+            pc_read_checked("RX_DROPPED", dropped_after);
+            if (dropped_after == dropped_before)
+                pc_fail("the request dropped after the eth_rx_clk reset is not counted in RX_DROPPED");
+        end
+        case_read_identity();
+        clear_ops();
+`else
+        pc_fail("the eth_rx_clk reset needs the probe build");
+`endif
     endtask
 
     task automatic case_swap_with_reg_reset(input real first_ns, input real step_ns);
@@ -498,6 +620,7 @@
             "second_restore": case_reg_reset_in_replay(6000.0);
             "pending_overtakes_restore": case_sys_reset_with("commit", 300.0, 900.0);
             "reg_reset_after_take": case_reg_reset_after_take();
+            "eth_reset_first_frame": case_eth_reset_first_frame();
             default: pc_fail($sformatf("protocol case %s unknown", name));
         endcase
     endtask
