@@ -163,7 +163,7 @@ A reset of one domain clears that domain's state and nothing else, and every por
    * - ``adc_clk``
      - Capture realigns, the crossing closes and sends invalid samples, an open pulse is closed as lost, and its echoes end at its last valid sample.
    * - ``sys_clk``
-     - Datapath cleared; the timestamp restarts at the value extrapolated through the outage; committed registers and running delays are copied back before the mute lifts.
+     - Datapath cleared; the timestamp restarts at the value extrapolated through the outage; committed registers and running delays are copied back before the mute lifts, and the equalizer takes back the taps of the last pulse when the stream resumes.
    * - ``sram_clk``
      - Words that arrive while the SRAM side is in reset are not written; their range is kept in ``sys_clk`` and every pulse that overlaps it is dropped and counted.
    * - ``reg_clk``
@@ -172,6 +172,41 @@ A reset of one domain clears that domain's state and nothing else, and every por
      - Frames in reception are lost; the receive FIFO reopens when both sides are out of reset.
    * - ``mon_clk``
      - The supervisor restarts its power-up sequence and mutes the output until it completes.
+
+Echoes after a recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A lab calibrates range zero once and expects every echo after a recovery to carry the latency, gain and phase that it would have had without the outage.
+While a domain recovers, every DAC word is therefore code 0 or the word of the uninterrupted image as the bit-exact model computes it, and every echo that leaves after the mute lifts is the echo of the uninterrupted image.
+An echo whose samples were lost is not sent.
+
+The first 11 samples of an echo window also depend on the previous pulse, because the transposed equalizer weights the samples ahead of the window with the taps that were in force when they entered.
+While the crossing is closed after a reset of ``sys_clk`` or ``adc_clk`` or after a slip, the ``sys_clk`` side misses the hop events of the pulses that the detector finds, so it cannot switch to their taps.
+Every crossing word of code 0 or 2 therefore carries the hop (bits 45:38), the exponent (48:46) and a valid flag (49) of the last ``EV_PULSE`` written since the last ``adc_clk`` reset.
+At the first word after a gap of at least ``EV_PULSE_AT + GUARD`` (37) invalid words, ``hold_off`` reads the row of that hop in the live bank and switches the taps and exponent as it would for the pulse itself, without a late flag.
+The switch falls on a gap word, which enters the equalizer as zero, so every resumed sample is filtered with the taps of the uninterrupted image.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Taps and exponent from the first resumed sample
+     - Bit-exact model
+   * - ``sys_clk`` reset alone, or a slip of the crossing
+     - those of the last pulse that the detector found
+     - no change
+   * - ``adc_clk`` reset alone, or the loss of the ADC clock alone
+     - those of the last pulse found since the detector restarted, or else those held before the gap
+     - no change
+   * - reference loss or ``mon_clk`` reset, which reset ``sys_clk`` and ``adc_clk`` together
+     - those of the last pulse found since the detector restarted, or else unity taps and exponent 0
+     - unity taps and exponent 0 from the sample of the event until the next pulse
+
+In the following cases the first 11 samples of an echo can still differ from the model by a code.
+
+* The model finds a pulse while the converter clock is stopped or the ADC sends its test pattern, and no further pulse reaches the ADC between the return of normal data and the release of the crossing.
+* A pulse starts less than 15 samples after the stream resumes, so its equalizer history holds zeros from the gap, and it is still entered and repeated.
+* The live bank is not loaded when the stream resumes, or it was swapped while the crossing was closed, so the row is read from another bank than the pulse's.
 
 Figures that disagree
 ---------------------

@@ -456,9 +456,9 @@ def simulate(adc_i, adc_q, timeline, exact=EXACT_NONE, pulses=None, variant=SPEC
         taps_re.append([tap[0] for tap in row.taps])
         taps_im.append([tap[1] for tap in row.taps])
         changes.append((max(pulse.le - GUARD + PAD, 0), index + 1, pulse.exp))
-    # a reset of sys_clk returns the equalizer to unity taps and exponent 0 until the next pulse
-    # a timeline without timed events has no sys_resets
-    for at in getattr(timeline, "sys_resets", list)():
+    # a reset of both sys_clk and adc_clk returns the equalizer to unity taps and exponent 0
+    # until the next pulse; a timeline without timed events has none
+    for at in getattr(timeline, "equalizer_resets", list)():
         changes.append((max(at + PAD, 0), 0, 0))
     for switch, tap_index, exp in sorted(changes, key=lambda change: change[0]):
         tap_set[switch:] = tap_index

@@ -284,10 +284,15 @@ class Timeline:
         if missing:
             raise ValueError(f"scenario sets no {', '.join(missing)}")
 
-    def sys_resets(self):
-        """ADC samples at which a timed event resets sys_clk (a reset of that domain or a clock loss)."""
+    def equalizer_resets(self):
+        """ADC samples of the timed events after which the equalizer runs on unity taps.
+
+        Only a reference loss or a reset of mon_clk, which reset sys_clk and adc_clk together, lose
+        the last pulse. After a reset of either domain alone the image restores its taps.
+        """
         return [int(event["at"]) for event in self.scenario.timed_writes()
-                if event["kind"] == "clock_loss" or (event["kind"] == "reset" and event.get("domain") == "sys")]
+                if (event["kind"] == "clock_loss" and event.get("clock", "ref") == "ref")
+                or (event["kind"] == "reset" and event.get("domain") == "mon")]
 
     def config_series(self, names, count, offset=0):
         """Per-sample values of the named registers; a change applies from sample 'at'."""

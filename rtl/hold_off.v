@@ -66,21 +66,39 @@ module hold_off (
 
     // hop row request
     wire [127:0] unused_row = ht_rd_data[511:384];
-    wire pulse_event = xs_valid && xs_word[37:36] == 2'd1;
+    wire [1:0]   word_code = xs_word[37:36];
+    wire pulse_event = xs_valid && word_code == 2'd1;
+
+    // after a gap of RESTORE_GAP words the row of the last pulse, stamped in
+    // the word by the crossing, is loaded like an event. its switch falls on a
+    // gap word, which enters as zero, so events missed in the gap do not show
+    localparam integer RESTORE_GAP = HOLD_OFF - SWITCH_AFTER;
+
+    reg  [5:0] gap_run;
+    wire       gap_word = !xs_valid || word_code == 2'd3;
+    wire       long_gap = gap_run >= RESTORE_GAP[5:0];
+    wire       restore_event = xs_valid && !word_code[0] && xs_word[49] && long_gap;
 
     reg        armed;
+    reg        restoring;
     reg        row_ready;
+    reg        stale_ack;
     reg [2:0]  countdown;
     reg [2:0]  pending_exp;
+
+    wire row_ack = ht_rd_req && ht_rd_ack && !stale_ack;
 
     always @(posedge sys_clk or posedge sys_rst) begin
         if (sys_rst) begin
             ht_rd_req   <= 1'b0;
             ht_rd_addr  <= 9'd0;
             armed       <= 1'b0;
+            restoring   <= 1'b0;
             row_ready   <= 1'b0;
+            stale_ack   <= 1'b0;
             countdown   <= 3'd0;
             pending_exp <= 3'd0;
+            gap_run     <= 6'h3f;
             ho_taps     <= {384{1'b0}};
             ho_exp      <= 3'd0;
             ho_tap_load <= 1'b0;
@@ -89,11 +107,22 @@ module hold_off (
             ho_tap_load <= 1'b0;
             ho_row_late <= 1'b0;
 
+            if (gap_word)
+                gap_run <= gap_run + {5'd0, gap_run != 6'h3f};
+            else
+                gap_run <= 6'd0;
+
+            // an acknowledge for an address that has since changed is dropped,
+            // and the request stays up for the new one
             if (ht_rd_req && ht_rd_ack) begin
-                ht_rd_req <= 1'b0;
-                if (armed) begin
-                    ho_taps   <= ht_rd_data[383:0];
-                    row_ready <= 1'b1;
+                if (stale_ack) begin
+                    stale_ack <= 1'b0;
+                end else begin
+                    ht_rd_req <= 1'b0;
+                    if (armed) begin
+                        ho_taps   <= ht_rd_data[383:0];
+                        row_ready <= 1'b1;
+                    end
                 end
             end
 
@@ -102,22 +131,25 @@ module hold_off (
                 countdown <= countdown - 3'd1;
                 if (countdown == 3'd1) begin
                     armed <= 1'b0;
-                    if (row_ready || (ht_rd_req && ht_rd_ack)) begin
+                    if (row_ready || row_ack) begin
                         ho_tap_load <= 1'b1;
                         ho_exp      <= pending_exp;
                     end else begin
-                        ho_row_late <= 1'b1;
+                        ho_row_late <= !restoring;
                     end
                 end
             end
 
-            if (pulse_event && live_bank_valid) begin
+            if ((pulse_event || restore_event) && live_bank_valid) begin
                 ht_rd_req   <= 1'b1;
                 ht_rd_addr  <= {live_bank, xs_word[45:38]};
                 armed       <= 1'b1;
+                restoring   <= restore_event;
                 row_ready   <= 1'b0;
                 countdown   <= SWITCH_AFTER[2:0] - 3'd1;
                 pending_exp <= xs_word[48:46];
+                if (ht_rd_req && !ht_rd_ack)
+                    stale_ack <= 1'b1;
             end
         end
     end

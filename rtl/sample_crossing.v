@@ -50,7 +50,25 @@ module sample_crossing (
     reg         adc_ready;
 
     wire [4:0]  write_next = write_count + 5'd1;
-    wire [77:0] write_word = rx_valid ? {ev_data, ev_code, rx_q, rx_i} : WORD_INVALID;
+
+    // words of code 0 and 2 carry the hop and exponent of the last pulse event
+    // since the adc_clk reset, which hold_off takes back after a gap
+    reg  [10:0] last_pulse;
+    reg         last_pulse_valid;
+
+    always @(posedge adc_clk or posedge adc_rst) begin
+        if (adc_rst) begin
+            last_pulse       <= 11'd0;
+            last_pulse_valid <= 1'b0;
+        end else if (rx_valid && ev_code == 2'd1) begin
+            last_pulse       <= ev_data[10:0];
+            last_pulse_valid <= 1'b1;
+        end
+    end
+
+    wire [39:0] stamped_data = ev_code[0] ? ev_data
+                                          : {ev_data[39:38] & {2{ev_code[1]}}, 26'd0, last_pulse_valid, last_pulse};
+    wire [77:0] write_word = rx_valid ? {stamped_data, ev_code, rx_q, rx_i} : WORD_INVALID;
 
     always @(posedge adc_clk)
         buffer[write_count[3:0]] <= {write_count[4], write_word};
