@@ -60,7 +60,7 @@ bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/s$(SEED)g$(SPEED)/$(TOP).config $(BUILD)/pnr/s$(SEED)g$(SPEED)/$(TOP).bit
 
 release: lint unit-tests tb-top-full tb-cover tb-netlist tb-icarus ooc pnr-seeds bitstream model
-	@python3 scripts/summary.py $(BUILD)/results
+	@python3 scripts/summary.py $(BUILD)/results ooc
 
 clean-stamps:
 	rm -rf $(BUILD)/stamps

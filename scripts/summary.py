@@ -14,6 +14,7 @@ CASE = re.compile(r"^\s*(?P<state>PASS|FAIL) (?P<case>[\w.-]+)\b")
 FAULT = re.compile(r"^(?P<case>M\d+): (?P<state>NOT caught|caught)")
 
 results = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/results")
+EXPECTED += sys.argv[2:]
 known_file = pathlib.Path(__file__).resolve().parent.parent / "tests" / "known_failures.txt"
 known = {}
 for raw in known_file.read_text().splitlines() if known_file.exists() else []:
