@@ -1,7 +1,7 @@
 -- register protocol: PC clients over a lossy link, the UDP engine with its
 -- sessions and response cache, the hop bank swap with its drain, the target
--- commit with its pending sets, a mirrored sys_clk register, and resets of
--- reg_clk and sys_clk at any point
+-- commit with its pending sets and the soft reset, a mirrored sys_clk register,
+-- and resets of reg_clk and sys_clk at any point
 
 -- size; mk/model_reg.mk rewrites these lines for each configuration it runs
 const
@@ -34,7 +34,7 @@ type
   value_t: 0..1;
   slot_t: scalarset(SLOTS);
 
-  op_t: enum { OP_HT_WRITE, OP_SWAP, OP_DELAY, OP_GAIN, OP_COMMIT, OP_SYS_WRITE };
+  op_t: enum { OP_HT_WRITE, OP_SWAP, OP_DELAY, OP_GAIN, OP_COMMIT, OP_SYS_WRITE, OP_SOFT_RESET };
   status_t: enum { ST_OK, ST_STALE, ST_BUSY, ST_ERROR, ST_NO_SESSION };
   phase_t: enum { C_OPEN, C_WAIT_OPEN, C_READY, C_WAIT, C_DONE };
   mode_t: enum { M_KEEP, M_DELAY, M_RESTORE };
@@ -122,6 +122,8 @@ var
   active: array [target_t] of report_t;
   commits: gen_t;
   sys_register: value_t;
+  soft_due: boolean;
+  soft_cleared: boolean;
 
   -- reg_clk: transfer state, rebuilt after a reg_clk reset
   view: view_t;
@@ -310,6 +312,34 @@ begin
   return false;
 end;
 
+-- a restore set comes from the active copy, so only a pending set or a soft
+-- reset still to be committed holds the shadow registers
+function shadow_pending(): boolean;
+begin
+  for t: target_t do
+    if pending[t].valid then return true; end;
+  end;
+  return false;
+end;
+
+function shadow_held(): boolean;
+begin
+  return shadow_pending() | soft_due;
+end;
+
+procedure commit_shadow(soft: boolean);
+begin
+  commits := commits + 1;
+  for t: target_t do
+    pending[t].valid := true;
+    pending[t].gen := commits;
+    pending[t].set := shadow[t];
+    pending[t].mode := (soft | delay_written[t]) ? M_DELAY : M_KEEP;
+    pending_sent[t] := false;
+    delay_written[t] := false;
+  end;
+end;
+
 -- engine
 
 function execute(r: request_t): status_t;
@@ -332,26 +362,21 @@ begin
     live_sent := false;
     return ST_OK;
   case OP_DELAY:
-    if any_pending() then return ST_BUSY; end;
+    if shadow_held() then return ST_BUSY; end;
     shadow[r.target].delay := 1 - shadow[r.target].delay;
     delay_written[r.target] := true;
     return ST_OK;
   case OP_GAIN:
-    if any_pending() then return ST_BUSY; end;
+    if shadow_held() then return ST_BUSY; end;
     shadow[r.target].gain := 1 - shadow[r.target].gain;
     return ST_OK;
   case OP_COMMIT:
     if view = V_RESET then return ST_ERROR; end;
-    if view != V_RUN | any_pending() then return ST_BUSY; end;
-    commits := commits + 1;
-    for t: target_t do
-      pending[t].valid := true;
-      pending[t].gen := commits;
-      pending[t].set := shadow[t];
-      pending[t].mode := delay_written[t] ? M_DELAY : M_KEEP;
-      pending_sent[t] := false;
-      delay_written[t] := false;
-    end;
+    if view != V_RUN | any_pending() | soft_due then return ST_BUSY; end;
+    commit_shadow(false);
+    return ST_OK;
+  case OP_SOFT_RESET:
+    soft_due := true;
     return ST_OK;
   case OP_SYS_WRITE:
     if view = V_RESET then return ST_ERROR; end;
@@ -433,6 +458,8 @@ begin
   draining := false;
   commits := 0;
   sys_register := 0;
+  soft_due := false;
+  soft_cleared := false;
   view := V_RUN;
   live_sent := true;
   drain_due := false;
@@ -794,6 +821,29 @@ begin
   undefine drained_msg_bank;
 end;
 
+-- soft reset of the target registers
+
+rule "reg clears the shadow sets"
+  soft_due & !soft_cleared & !shadow_pending()
+==>
+begin
+  for t: target_t do
+    shadow[t].delay := 0;
+    shadow[t].gain := 0;
+    delay_written[t] := false;
+  end;
+  soft_cleared := true;
+end;
+
+rule "reg commits the soft reset"
+  soft_cleared & view = V_RUN & !any_pending()
+==>
+begin
+  commit_shadow(true);
+  soft_due := false;
+  soft_cleared := false;
+end;
+
 -- targets
 
 ruleset t: target_t do
@@ -929,7 +979,7 @@ begin
     end;
   end;
   return !draining & !drain_due & live_sent & !live_msg & !drained_msg & !register_msg &
-         !reg_in_reset & !sys_in_reset & view = V_RUN & sys_loaded();
+         !soft_due & !reg_in_reset & !sys_in_reset & view = V_RUN & sys_loaded();
 end;
 
 -- every run of this model ends, so a state with no rule enabled is a deadlock

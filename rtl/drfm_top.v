@@ -496,6 +496,7 @@ module drfm_top (
     target_regs target_regs (
         .reg_clk(reg_clk),
         .reg_rst(reg_rst),
+        .soft_reset(cmd_soft_reset),
         .tr_valid(tr_valid),
         .tr_write(tr_write),
         .tr_addr(tr_addr),
@@ -932,7 +933,7 @@ module drfm_top (
     assign phy_rst_n = por_done;
 
     // observation-only outputs of the units, kept for simulation probes
-    wire unused = &{1'b0, cmd_soft_reset, sn_write, sn_addr, sn_wdata, sys_align_slips,
+    wire unused = &{1'b0, sn_write, sn_addr, sn_wdata, sys_align_slips,
                     echo_leaving, history_desc_valid, history_desc_data, fb_head, fb_fill, fb_refill,
                     st_event_code, st_event_data};
 

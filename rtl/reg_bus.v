@@ -26,8 +26,8 @@ module reg_bus #(
     input  wire [2:0]  acc_status,
     input  wire [31:0] acc_rdata,
 
-    // target_regs
-    output reg         tr_valid,
+    // target_regs, in the cycle of op_valid
+    output wire        tr_valid,
     output wire        tr_write,
     output wire [7:0]  tr_addr,
     output wire [31:0] tr_wdata,
@@ -60,9 +60,6 @@ module reg_bus #(
     reg [15:0] held_addr;
     reg [31:0] held_wdata;
 
-    assign tr_write = held_write;
-    assign tr_addr = held_addr[7:0];
-    assign tr_wdata = held_wdata;
     assign hm_write = held_write;
     assign hm_addr = held_addr[11:0];
     assign hm_wdata = held_wdata;
@@ -81,32 +78,35 @@ module reg_bus #(
     reg [13:0] timer;
     wire       done_any = acc_done || tr_done || hm_done || sn_done;
 
+    // target_regs registers its own decode and answers a cycle later than the other
+    // blocks, so it takes the operation unregistered; the engine holds op_* until op_done
+    assign tr_valid = op_valid && !busy && to_targets;
+    assign tr_write = op_write;
+    assign tr_addr = op_addr[7:0];
+    assign tr_wdata = op_wdata;
+
     always @(posedge reg_clk or posedge reg_rst) begin
         if (reg_rst) begin
             busy <= 1'b0;
             op_done <= 1'b0;
             acc_valid <= 1'b0;
-            tr_valid <= 1'b0;
             hm_valid <= 1'b0;
             sn_valid <= 1'b0;
             timer <= 14'd0;
         end else begin
             op_done <= 1'b0;
             acc_valid <= 1'b0;
-            tr_valid <= 1'b0;
             hm_valid <= 1'b0;
             sn_valid <= 1'b0;
             timer <= busy ? timer + 14'd1 : 14'd0;
 
             if (op_valid && !busy) begin
                 busy <= 1'b1;
-                if (to_targets)
-                    tr_valid <= 1'b1;
-                else if (to_table)
+                if (to_table)
                     hm_valid <= 1'b1;
                 else if (to_snapshot)
                     sn_valid <= 1'b1;
-                else
+                else if (!to_targets)
                     acc_valid <= 1'b1;
             end
 

@@ -5,6 +5,7 @@ module target_regs #(
 ) (
     input  wire                   reg_clk,
     input  wire                   reg_rst,
+    input  wire                   soft_reset,
 
     // register access from reg_bus
     input  wire                   tr_valid,
@@ -60,6 +61,7 @@ module target_regs #(
     reg  [BACK_WIDTH-1:0] back_word;
     wire                  back_reg_valid;
     wire [BACK_WIDTH-1:0] back_reg_word;
+    reg                   report_now;
 
     cdc_handshake #(.WIDTH(TO_WIDTH)) to_sys (
         .src_clk(reg_clk), .src_rst(reg_rst), .src_valid(to_valid), .src_data(to_word),
@@ -72,7 +74,7 @@ module target_regs #(
         .src_clk(sys_clk), .src_rst(sys_rst), .src_valid(back_valid), .src_data(back_word),
         .src_ready(back_ready),
         .dst_clk(reg_clk), .dst_rst(reg_rst), .dst_valid(back_reg_valid), .dst_data(back_reg_word),
-        .dst_ack(back_reg_valid)
+        .dst_ack(report_now)
     );
 
     // ---- sys_clk side
@@ -98,45 +100,46 @@ module target_regs #(
     reg [TARGETS*60-1:0] run_tau0;
     reg [TARGETS*48-1:0] run_ts0;
     reg                  time_restored;
-    reg [2:0]            report_next;
-
-    reg [7:0]  report_gen;
-    reg [59:0] report_tau0;
-    reg [47:0] report_ts0;
-    reg [7:0]  in_taken_gen;
-
-    // selections by loop, so no index is multiplied; every block that loops
-    // declares its own variable, so none is driven from two processes
-    always @(*) begin : select
-        integer t;
-        report_next = 3'd0;
-        for (t = TARGETS - 1; t >= 0; t = t - 1)
-            if (report_due[t])
-                report_next = t[2:0];
-        report_gen = 8'd0;
-        report_tau0 = 60'd0;
-        report_ts0 = 48'd0;
-        in_taken_gen = 8'd0;
-        for (t = 0; t < TARGETS; t = t + 1) begin
-            if (report_next == t[2:0]) begin
-                report_gen = taken_gen[8*t +: 8];
-                report_tau0 = run_tau0[60*t +: 60];
-                report_ts0 = run_ts0[48*t +: 48];
-            end
-            if (in_target == t[2:0])
-                in_taken_gen = taken_gen[8*t +: 8];
-        end
-    end
 
     assign tp_loaded = time_restored && &loaded;
 
-    wire busy_target = tp_valid[in_target] || report_due[in_target];
-    wire take_word = to_sys_valid && !to_sys_ack && (in_kind != TO_SET || !busy_target);
+    // An arriving word is decoded in its first cycle and acted on from the second. The busy
+    // and repeat flags may lag their target by a cycle. Between words a target can only turn
+    // its offered set into a report due, so a stale flag at most delays the word a cycle.
+    reg               word_seen;
+    reg [TARGETS-1:0] word_target;
+    reg               word_repeat;
+    reg               word_busy;
+
+    always @(posedge sys_clk) begin : decode
+        integer t;
+        word_repeat <= 1'b0;
+        word_busy <= 1'b0;
+        for (t = 0; t < TARGETS; t = t + 1) begin
+            word_target[t] <= in_target == t[2:0];
+            if (in_target == t[2:0] && in_gen == taken_gen[8*t +: 8])
+                word_repeat <= 1'b1;
+            if (in_target == t[2:0] && (tp_valid[t] || report_due[t]))
+                word_busy <= 1'b1;
+        end
+    end
+
+    wire take_word = to_sys_valid && word_seen && !to_sys_ack && (in_kind != TO_SET || !word_busy);
+
+    // reports picked a cycle ahead, as one-hot; the channel is seen open a cycle late, and
+    // a word started as it closes is lost like any transfer cut by a reset
+    reg                back_open;
+    reg  [TARGETS-1:0] pick;
+    reg                pick_valid;
+    wire               back_start = back_open && !back_valid;
+    wire               report_send = back_start && pick_valid;
+    wire [TARGETS-1:0] lowest_due = report_due & (~report_due + {{(TARGETS-1){1'b0}}, 1'b1});
 
     always @(posedge sys_clk or posedge sys_rst) begin : offer
         integer t;
         if (sys_rst) begin
             to_sys_ack <= 1'b0;
+            word_seen <= 1'b0;
             tp_valid <= {TARGETS{1'b0}};
             loaded <= {TARGETS{1'b0}};
             report_due <= {TARGETS{1'b0}};
@@ -146,37 +149,41 @@ module target_regs #(
             time_restored <= 1'b0;
             ts_restore_valid <= 1'b0;
             back_valid <= 1'b0;
+            back_open <= 1'b0;
+            pick <= {TARGETS{1'b0}};
+            pick_valid <= 1'b0;
         end else begin
             to_sys_ack <= take_word;
+            word_seen <= to_sys_valid && !take_word && !to_sys_ack;
             ts_restore_valid <= 1'b0;
             back_valid <= 1'b0;
 
-            if (take_word) begin
-                if (in_kind == TO_TIME) begin
-                    if (!time_restored) begin
-                        ts_restore_valid <= 1'b1;
-                        time_restored <= 1'b1;
-                    end
-                end else if (in_mode == MODE_RESTORE) begin
-                    // a loaded target does not go back to its restore set
-                    if (loaded[in_target]) begin
-                        report_due[in_target] <= 1'b1;
-                        report_ignored[in_target] <= 1'b1;
-                    end else begin
-                        tp_valid[in_target] <= 1'b1;
-                    end
-                end else if (loaded[in_target]) begin
-                    // a repeated set is answered with the pair the target already runs
-                    if (in_gen == in_taken_gen) begin
-                        report_due[in_target] <= 1'b1;
-                        report_ignored[in_target] <= 1'b0;
-                    end else begin
-                        tp_valid[in_target] <= 1'b1;
-                    end
-                end
+            if (take_word && in_kind == TO_TIME && !time_restored) begin
+                ts_restore_valid <= 1'b1;
+                time_restored <= 1'b1;
             end
 
-            for (t = 0; t < TARGETS; t = t + 1)
+            for (t = 0; t < TARGETS; t = t + 1) begin
+                if (take_word && in_kind == TO_SET && word_target[t]) begin
+                    if (in_mode == MODE_RESTORE) begin
+                        // a loaded target does not go back to its restore set
+                        if (loaded[t]) begin
+                            report_due[t] <= 1'b1;
+                            report_ignored[t] <= 1'b1;
+                        end else begin
+                            tp_valid[t] <= 1'b1;
+                        end
+                    end else if (loaded[t]) begin
+                        // a repeated set is answered with the pair the target already runs
+                        if (word_repeat) begin
+                            report_due[t] <= 1'b1;
+                            report_ignored[t] <= 1'b0;
+                        end else begin
+                            tp_valid[t] <= 1'b1;
+                        end
+                    end
+                end
+
                 if (tp_take[t] && tp_valid[t]) begin
                     tp_valid[t] <= 1'b0;
                     loaded[t] <= 1'b1;
@@ -186,83 +193,109 @@ module target_regs #(
                     report_ignored[t] <= 1'b0;
                 end
 
-            // reports first, timestamp samples when the channel is idle
-            if (back_ready && !back_valid) begin
-                back_valid <= 1'b1;
-                if (|report_due) begin
-                    report_due[report_next] <= 1'b0;
-                    back_word <= {report_ignored[report_next] ? BACK_IGNORED : BACK_REPORT, report_next,
-                                  report_gen, report_tau0, report_ts0};
-                end else begin
-                    back_word <= {BACK_TIME, 3'd0, 8'd0, 60'd0, xs_ts};
-                end
+                if (report_send && pick[t])
+                    report_due[t] <= 1'b0;
             end
+
+            // reports first, timestamp samples when the channel is idle
+            pick <= report_send ? {TARGETS{1'b0}} : lowest_due;
+            pick_valid <= |report_due && !report_send;
+            back_open <= back_ready && !back_valid;
+            if (back_start)
+                back_valid <= 1'b1;
+        end
+    end
+
+    reg [2:0]  report_target;
+    reg [7:0]  report_gen;
+    reg [59:0] report_tau0;
+    reg [47:0] report_ts0;
+    reg        report_skip;
+
+    always @(*) begin : report_select
+        integer t;
+        report_target = 3'd0;
+        report_gen = 8'd0;
+        report_tau0 = 60'd0;
+        report_ts0 = 48'd0;
+        report_skip = 1'b0;
+        for (t = 0; t < TARGETS; t = t + 1) begin
+            report_target = report_target | ({3{pick[t]}} & t[2:0]);
+            report_gen = report_gen | ({8{pick[t]}} & taken_gen[8*t +: 8]);
+            report_tau0 = report_tau0 | ({60{pick[t]}} & run_tau0[60*t +: 60]);
+            report_ts0 = report_ts0 | ({48{pick[t]}} & run_ts0[48*t +: 48]);
+            report_skip = report_skip | (pick[t] & report_ignored[t]);
         end
     end
 
     always @(posedge sys_clk) begin : fields
         integer t;
+        if (back_start)
+            back_word <= pick_valid ? {report_skip ? BACK_IGNORED : BACK_REPORT, report_target, report_gen,
+                                       report_tau0, report_ts0}
+                                    : {BACK_TIME, 3'd0, 8'd0, 60'd0, xs_ts};
         if (take_word && in_kind == TO_TIME)
             ts_restore <= in_ts0;
-        if (take_word && in_kind == TO_SET) begin
-            for (t = 0; t < TARGETS; t = t + 1)
-                if (in_target == t[2:0]) begin
-                    tp_mode[2*t +: 2] <= in_mode;
-                    tp_tau0[60*t +: 60] <= in_tau0;
-                    tp_ts0[48*t +: 48] <= in_ts0;
-                    tp_rate[32*t +: 32] <= in_rate;
-                    tp_gain[18*t +: 18] <= in_gain;
-                    tp_phase[16*t +: 16] <= in_phase;
-                    tp_enable[t] <= in_enable;
-                    offered_gen[8*t +: 8] <= in_gen;
-                end
-        end
-        for (t = 0; t < TARGETS; t = t + 1)
+        // a target reads its fields only while tp_valid, so they follow its word until then
+        for (t = 0; t < TARGETS; t = t + 1) begin
+            if (word_seen && in_kind == TO_SET && word_target[t] && !tp_valid[t]) begin
+                tp_mode[2*t +: 2] <= in_mode;
+                tp_tau0[60*t +: 60] <= in_tau0;
+                tp_ts0[48*t +: 48] <= in_ts0;
+                tp_rate[32*t +: 32] <= in_rate;
+                tp_gain[18*t +: 18] <= in_gain;
+                tp_phase[16*t +: 16] <= in_phase;
+                tp_enable[t] <= in_enable;
+                offered_gen[8*t +: 8] <= in_gen;
+            end
             if (tp_take[t] && tp_valid[t]) begin
                 run_tau0[60*t +: 60] <= tp_run_tau0[60*t +: 60];
                 run_ts0[48*t +: 48] <= tp_run_ts0[48*t +: 48];
             end
+        end
     end
 
     // ---- reg_clk side
 
-    // shadow, pending and active sets are registers of reg_clk that survive its reset
-    reg [19:0] shadow_delay_int  [0:TARGETS-1];
-    reg [23:0] shadow_delay_frac [0:TARGETS-1];
-    reg [31:0] shadow_rate       [0:TARGETS-1];
-    reg [17:0] shadow_gain       [0:TARGETS-1];
-    reg [15:0] shadow_phase      [0:TARGETS-1];
-    reg        shadow_enable     [0:TARGETS-1];
-    reg [59:0] active_tau0       [0:TARGETS-1];
-    reg [47:0] active_ts0        [0:TARGETS-1];
-    reg [31:0] active_rate       [0:TARGETS-1];
-    reg [17:0] active_gain       [0:TARGETS-1];
-    reg [15:0] active_phase      [0:TARGETS-1];
-    reg        active_enable     [0:TARGETS-1];
-    reg [7:0]  active_gen        [0:TARGETS-1];
+    // Shadow sets (bank 0) and active copies (bank 1) share distributed memories addressed
+    // {bank, target}, with one read and one write address that serve one user a cycle.
+    // The shadow delay lies in the bits of tau0 that a commit sends.
+    reg [19:0] tau_high  [0:15];
+    reg [23:0] tau_mid   [0:15];
+    reg [15:0] tau_low   [0:7];
+    reg [47:0] ts0_store [0:7];
+    reg [31:0] rate      [0:15];
+    reg [17:0] gain      [0:15];
+    reg [15:0] phase     [0:15];
+    reg        enable    [0:15];
+    reg [7:0]  gen       [0:7];
+
     reg [TARGETS-1:0] delay_written;
     reg [TARGETS-1:0] pending;
     reg [TARGETS-1:0] pending_delay;
     reg [7:0]         commits;
     reg               report_error;
     reg [47:0]        ts_mirror;
+    reg [1:0]         mirror_rest;
     reg [2:0]         ts_phase;
+    reg               soft_due;
+    reg               soft_clearing;
+    reg               soft_cleared;
+    reg [2:0]         soft_index;
 
     initial begin
+        for (init_index = 0; init_index < 16; init_index = init_index + 1) begin
+            tau_high[init_index] = 20'd100;
+            tau_mid[init_index] = 24'd0;
+            rate[init_index] = 32'd0;
+            gain[init_index] = 18'd16384;
+            phase[init_index] = 16'd0;
+            enable[init_index] = 1'b0;
+        end
         for (init_index = 0; init_index < TARGETS; init_index = init_index + 1) begin
-            shadow_delay_int[init_index] = 20'd100;
-            shadow_delay_frac[init_index] = 24'd0;
-            shadow_rate[init_index] = 32'd0;
-            shadow_gain[init_index] = 18'd16384;
-            shadow_phase[init_index] = 16'd0;
-            shadow_enable[init_index] = 1'b0;
-            active_tau0[init_index] = {20'd100, 40'd0};
-            active_ts0[init_index] = 48'd0;
-            active_rate[init_index] = 32'd0;
-            active_gain[init_index] = 18'd16384;
-            active_phase[init_index] = 16'd0;
-            active_enable[init_index] = 1'b0;
-            active_gen[init_index] = 8'd0;
+            tau_low[init_index] = 16'd0;
+            ts0_store[init_index] = 48'd0;
+            gen[init_index] = 8'd0;
         end
         delay_written = {TARGETS{1'b0}};
         pending = {TARGETS{1'b0}};
@@ -270,7 +303,12 @@ module target_regs #(
         commits = 8'd0;
         report_error = 1'b0;
         ts_mirror = 48'd0;
+        mirror_rest = 2'd0;
         ts_phase = 3'd0;
+        soft_due = 1'b0;
+        soft_clearing = 1'b0;
+        soft_cleared = 1'b0;
+        soft_index = 3'd0;
     end
 
     // view of sys_clk
@@ -288,40 +326,161 @@ module target_regs #(
     reg [TARGETS-1:0] restoring;
     reg [TARGETS-1:0] restore_sent;
     reg               time_sent;
-    reg [2:0]         send_next;
+    reg               access_now;
+    reg               send_slot;
+    reg [3:0]         read_address;
 
-    wire [2:0]  back_kind_target = back_reg_word[BACK_WIDTH-3 -: 3];
     wire [1:0]  back_kind = back_reg_word[BACK_WIDTH-1 -: 2];
+    wire [2:0]  back_target = back_reg_word[BACK_WIDTH-3 -: 3];
     wire [7:0]  back_gen = back_reg_word[BACK_WIDTH-6 -: 8];
     wire [59:0] back_tau0 = back_reg_word[BACK_WIDTH-14 -: 60];
     wire [47:0] back_ts0 = back_reg_word[47:0];
 
-    // timestamp rounded up to a multiple of 3; 4 is 1 modulo 3, so the 2-bit digits add up
-    function [1:0] modulo3;
-        input [47:0] value;
-        integer k;
-        reg [6:0] sum;
+    wire [2:0]  read_target = read_address[2:0];
+    wire [19:0] read_high = tau_high[read_address];
+    wire [23:0] read_mid = tau_mid[read_address];
+    wire [15:0] read_low = tau_low[read_target];
+    wire [47:0] read_ts0 = ts0_store[read_target];
+    wire [31:0] read_rate = rate[read_address];
+    wire [17:0] read_gain = gain[read_address];
+    wire [15:0] read_phase = phase[read_address];
+    wire        read_enable = enable[read_address];
+    wire [7:0]  read_gen = gen[read_target];
+    wire [7:0]  back_active_gen = gen[back_target];
+
+    // timestamp modulo 3 from its 2-bit digits, because 4 is 1 modulo 3
+    function [1:0] modulo3_sum;
+        input [1:0] a;
+        input [1:0] b;
+        reg [2:0] sum;
         begin
-            sum = 7'd0;
-            for (k = 0; k < 24; k = k + 1)
-                sum = sum + {5'd0, value[2*k +: 2]};
-            for (k = 0; k < 3; k = k + 1)
-                sum = {5'd0, sum[1:0]} + {5'd0, sum[3:2]} + {5'd0, sum[5:4]} + {6'd0, sum[6]};
-            if (sum > 7'd2)
-                sum = sum - 7'd3;
-            modulo3 = sum[1:0];
+            sum = {1'b0, a} + {1'b0, b};
+            case (sum)
+                3'd3, 3'd6: modulo3_sum = 2'd0;
+                3'd4: modulo3_sum = 2'd1;
+                3'd5: modulo3_sum = 2'd2;
+                default: modulo3_sum = sum[1:0];
+            endcase
         end
     endfunction
 
-    wire [1:0]  mirror_rest = modulo3(ts_mirror);
-    wire [47:0] restore_time = ts_mirror + (mirror_rest == 2'd0 ? 48'd0 : mirror_rest == 2'd1 ? 48'd2 : 48'd1);
+    function [1:0] modulo3_group;
+        input [5:0] value;
+        modulo3_group = modulo3_sum(modulo3_sum(value[1:0], value[3:2]), value[5:4]);
+    endfunction
 
-    wire any_pending = |pending || |restoring;
-    wire commit_now = tr_valid && tr_write && tr_addr == 8'h80 && tr_wdata[0] &&
-                      view == V_RUN && !any_pending;
+    // A report waits at least a cycle in the handshake before its turn, so it is decoded
+    // there. Nothing that the decode reads changes in that cycle except through a commit,
+    // after which no report can carry the new number yet.
+    reg [15:0] back_groups;
+    reg        back_takes;
+    reg        back_active;
+
+    always @(posedge reg_clk) begin : answers
+        integer k;
+        for (k = 0; k < 8; k = k + 1)
+            back_groups[2*k +: 2] <= modulo3_group(back_ts0[6*k +: 6]);
+        back_takes <= back_kind == BACK_REPORT && pending[back_target] && back_gen == commits;
+        back_active <= back_gen == back_active_gen;
+    end
+
+    wire [1:0] back_rest = modulo3_sum(modulo3_sum(modulo3_sum(back_groups[1:0], back_groups[3:2]),
+                                                   modulo3_sum(back_groups[5:4], back_groups[7:6])),
+                                       modulo3_sum(modulo3_sum(back_groups[9:8], back_groups[11:10]),
+                                                   modulo3_sum(back_groups[13:12], back_groups[15:14])));
+
+    // timestamp rounded up to a multiple of 3
+    wire [47:0] restore_time = ts_mirror + {46'd0, mirror_rest == 2'd1, mirror_rest == 2'd2};
+
+    wire       take_report = report_now && back_takes;
+    wire       set_report = report_now && back_kind != BACK_TIME;
+    wire       any_pending = |pending || |restoring;
+    wire       soft_commit = soft_cleared && view == V_RUN && !any_pending;
     wire [2:0] field_target = tr_addr[6:4];
     wire [3:0] field_word = tr_addr[3:0];
-    wire shadow_write = tr_valid && tr_write && !tr_addr[7] && field_word < 4'd6 && !any_pending;
+
+    // An access is decided in the cycle of tr_valid, as if it ran there, and carried out in
+    // the next, with the memories read at the address set meanwhile.
+    localparam integer FIELDS = 15;
+    localparam integer F_HIGH = 0, F_MID = 1, F_RATE = 2, F_GAIN = 3, F_PHASE = 4, F_ENABLE = 5,
+                       F_TAU_LOW = 6, F_TAU_HIGH = 7, F_TS0_LOW = 8, F_TS0_HIGH = 9, F_STATE = 10,
+                       F_STATUS = 11, F_MIRROR_LOW = 12, F_MIRROR_HIGH = 13, F_COMMITS = 14;
+
+    reg [FIELDS-1:0] field_next;
+    reg [FIELDS-1:0] field;
+    reg [31:0]       part_other;
+    reg              access_error;
+    reg              access_busy;
+    reg              access_shadow;
+    reg              access_commit;
+
+    wire target_word = !tr_addr[7];
+    wire commit_word = tr_addr[7:3] == 5'b10000;
+
+    always @(*) begin
+        field_next[F_HIGH] = target_word && field_word == 4'd0;
+        field_next[F_MID] = target_word && field_word == 4'd1;
+        field_next[F_RATE] = target_word && field_word == 4'd2;
+        field_next[F_GAIN] = target_word && field_word == 4'd3;
+        field_next[F_PHASE] = target_word && field_word == 4'd4;
+        field_next[F_ENABLE] = target_word && field_word == 4'd5;
+        field_next[F_TAU_LOW] = target_word && field_word == 4'd11;
+        field_next[F_TAU_HIGH] = target_word && field_word == 4'd12;
+        field_next[F_TS0_LOW] = target_word && field_word == 4'd13;
+        field_next[F_TS0_HIGH] = target_word && field_word == 4'd14;
+        field_next[F_STATE] = target_word && field_word == 4'd15;
+        field_next[F_STATUS] = commit_word && tr_addr[2:0] == 3'd1;
+        field_next[F_MIRROR_LOW] = commit_word && tr_addr[2:0] == 3'd2;
+        field_next[F_MIRROR_HIGH] = commit_word && tr_addr[2:0] == 3'd3;
+        field_next[F_COMMITS] = commit_word && tr_addr[2:0] == 3'd4;
+    end
+
+    wire shadow_word = target_word && !field_word[3] && field_word[2:1] != 2'b11;
+    wire commit_write = tr_write && commit_word && tr_addr[2:0] == 3'd0 && tr_wdata[0];
+    wire commit_open = view == V_RUN && !any_pending && !soft_due;
+    wire shadow_open = !(|pending) && !soft_due;
+
+    always @(posedge reg_clk) begin
+        field <= field_next;
+        part_other <= ({32{field_next[F_STATE]}} & {30'd0, delay_written[field_target],
+                                                     pending[field_target]}) |
+                      ({32{field_next[F_STATUS]}} & {13'd0, report_error, time_sent, loaded_seen, restoring,
+                                                      pending}) |
+                      ({32{field_next[F_MIRROR_LOW]}} & ts_mirror[31:0]) |
+                      ({32{field_next[F_MIRROR_HIGH]}} & {16'd0, ts_mirror[47:32]}) |
+                      ({32{field_next[F_COMMITS]}} & {24'd0, commits});
+        access_error <= target_word ? (!shadow_word && field_word < 4'd11)
+                                    : (!commit_word || tr_addr[2:0] > 3'd4);
+        access_shadow <= tr_write && shadow_word && shadow_open;
+        access_commit <= commit_write && commit_open;
+        access_busy <= (commit_write && !commit_open) || (tr_write && shadow_word && !shadow_open);
+    end
+
+    wire shadow_write = access_now && access_shadow;
+    wire commit_now = access_now && access_commit;
+
+    // Transfers into sys_clk go to the lowest target that wants one. The choice may be a
+    // few cycles old, so the chosen target is checked again a cycle ahead of its turn.
+    reg  [TARGETS-1:0] want;
+    reg  [2:0]         want_target;
+    reg                want_valid;
+    wire [TARGETS-1:0] lowest_want = want & (~want + {{(TARGETS-1){1'b0}}, 1'b1});
+
+    function [2:0] encode;
+        input [TARGETS-1:0] hot;
+        integer t;
+        begin
+            encode = 3'd0;
+            for (t = 0; t < TARGETS; t = t + 1)
+                encode = encode | ({3{hot[t]}} & t[2:0]);
+        end
+    endfunction
+
+    // the channel is seen open a cycle late, as on the sys_clk side
+    reg  to_open;
+    wire send_open = to_open && !to_valid && !reset_seen;
+    wire send_set = send_open && send_slot && want_valid && read_address[3] == (view == V_REPLAY) &&
+                    (view == V_REPLAY ? time_sent : view == V_RUN);
 
     always @(posedge reg_clk or posedge reg_rst) begin
         if (reg_rst) begin
@@ -332,14 +491,43 @@ module target_regs #(
             restore_sent <= {TARGETS{1'b0}};
             time_sent <= 1'b0;
             to_valid <= 1'b0;
-            send_next <= 3'd0;
+            to_open <= 1'b0;
+            access_now <= 1'b0;
+            send_slot <= 1'b0;
+            report_now <= 1'b0;
+            read_address <= 4'd0;
+            want <= {TARGETS{1'b0}};
+            want_target <= 3'd0;
+            want_valid <= 1'b0;
             tr_done <= 1'b0;
         end else begin
-            tr_done <= tr_valid;
+            access_now <= tr_valid;
+            tr_done <= access_now;
+            to_open <= to_ready && !to_valid;
             if (to_valid && to_ready)
                 to_valid <= 1'b0;
             if (settle != 4'd0)
                 settle <= settle - 4'd1;
+
+            want <= view == V_REPLAY ? restoring & ~restore_sent :
+                    view == V_RUN ? pending & ~pending_sent : {TARGETS{1'b0}};
+            want_target <= encode(lowest_want);
+
+            // the memories serve an access, then a report, then the next transfer
+            report_now <= 1'b0;
+            send_slot <= 1'b0;
+            if (tr_valid) begin
+                read_address <= {field_word > 4'd10, field_target};
+            end else if (back_reg_valid && !report_now) begin
+                report_now <= 1'b1;
+                read_address <= {1'b0, back_target};
+            end else begin
+                read_address <= {view == V_REPLAY, want_target};
+                send_slot <= 1'b1;
+            end
+            want_valid <= !send_set && (view == V_REPLAY ? restoring[want_target] && !restore_sent[want_target]
+                                                         : view == V_RUN && pending[want_target] &&
+                                                           !pending_sent[want_target]);
 
             case (view)
                 V_UNKNOWN:
@@ -363,7 +551,6 @@ module target_regs #(
                         restoring <= {TARGETS{1'b1}};
                         restore_sent <= {TARGETS{1'b0}};
                         pending_sent <= {TARGETS{1'b0}};
-                        send_next <= 3'd0;
                     end
                 default:
                     if (reset_seen) begin
@@ -377,125 +564,176 @@ module target_regs #(
             endcase
 
             // transfers into sys_clk
-            if (!to_valid && to_ready && !reset_seen) begin
-                if (view == V_REPLAY && !time_sent) begin
-                    to_valid <= 1'b1;
-                    time_sent <= 1'b1;
-                    to_word <= {TO_TIME, 3'd0, 2'd0, 8'd0, 60'd0, restore_time, 32'd0, 18'd0, 16'd0, 1'b0};
-                end else if (view == V_REPLAY || view == V_RUN) begin
-                    send_next <= send_next + 3'd1;
-                    if (view == V_REPLAY && restoring[send_next] && !restore_sent[send_next]) begin
-                        to_valid <= 1'b1;
-                        restore_sent[send_next] <= 1'b1;
-                        to_word <= {TO_SET, send_next, MODE_RESTORE, active_gen[send_next],
-                                    active_tau0[send_next], active_ts0[send_next], active_rate[send_next],
-                                    active_gain[send_next], active_phase[send_next],
-                                    active_enable[send_next]};
-                    end else if (view == V_RUN && pending[send_next] && !pending_sent[send_next]) begin
-                        to_valid <= 1'b1;
-                        pending_sent[send_next] <= 1'b1;
-                        to_word <= {TO_SET, send_next, pending_delay[send_next] ? MODE_DELAY : MODE_KEEP,
-                                    commits, shadow_delay_int[send_next], shadow_delay_frac[send_next],
-                                    16'd0, 48'd0, shadow_rate[send_next], shadow_gain[send_next],
-                                    shadow_phase[send_next], shadow_enable[send_next]};
-                    end
-                end
+            if (send_open && view == V_REPLAY && !time_sent) begin
+                to_valid <= 1'b1;
+                time_sent <= 1'b1;
+            end else if (send_set) begin
+                to_valid <= 1'b1;
+                if (view == V_REPLAY)
+                    restore_sent[read_target] <= 1'b1;
+                else
+                    pending_sent[read_target] <= 1'b1;
             end
 
             // answers from sys_clk
-            if (back_reg_valid && back_kind != BACK_TIME) begin
-                if (back_kind == BACK_REPORT && pending[back_kind_target] && back_gen == commits) begin
-                    pending_sent[back_kind_target] <= 1'b0;
-                end else if (back_gen == active_gen[back_kind_target]) begin
-                    restoring[back_kind_target] <= 1'b0;
-                end
-            end
+            if (take_report)
+                pending_sent[back_target] <= 1'b0;
+            else if (set_report && back_active)
+                restoring[back_target] <= 1'b0;
 
-            if (commit_now)
+            if (commit_now || soft_commit)
                 pending_sent <= {TARGETS{1'b0}};
         end
     end
 
+    // the word follows its sources until it is sent, and the handshake holds it from there
+    always @(posedge reg_clk)
+        if (!to_valid) begin
+            if (view == V_REPLAY && !time_sent)
+                to_word <= {TO_TIME, 3'd0, 2'd0, 8'd0, 60'd0, restore_time, 32'd0, 18'd0, 16'd0, 1'b0};
+            else if (view == V_REPLAY)
+                to_word <= {TO_SET, read_target, MODE_RESTORE, read_gen, read_high, read_mid, read_low,
+                            read_ts0, read_rate, read_gain, read_phase, read_enable};
+            else
+                to_word <= {TO_SET, read_target, pending_delay[read_target] ? MODE_DELAY : MODE_KEEP, commits,
+                            read_high, read_mid, 16'd0, 48'd0, read_rate, read_gain, read_phase, read_enable};
+        end
+
     // committed state, kept through a reg_clk reset
+    reg  [3:0]  write_address;
+    reg         write_high;
+    reg         write_mid;
+    reg         write_rate;
+    reg         write_gain;
+    reg         write_phase;
+    reg         write_enable;
+    reg  [19:0] write_high_data;
+    reg  [23:0] write_mid_data;
+    reg  [31:0] write_rate_data;
+    reg  [17:0] write_gain_data;
+    reg  [15:0] write_phase_data;
+    reg         write_enable_data;
+
+    // soft clearing starts only without pending sets and is over before the next commit,
+    // so it never meets a shadow write or a take report
+    always @(*) begin
+        write_address = {1'b0, field_target};
+        write_high = shadow_write && field[F_HIGH];
+        write_mid = shadow_write && field[F_MID];
+        write_rate = shadow_write && field[F_RATE];
+        write_gain = shadow_write && field[F_GAIN];
+        write_phase = shadow_write && field[F_PHASE];
+        write_enable = shadow_write && field[F_ENABLE];
+        write_high_data = tr_wdata[19:0];
+        write_mid_data = tr_wdata[23:0];
+        write_rate_data = tr_wdata;
+        write_gain_data = tr_wdata[17:0];
+        write_phase_data = tr_wdata[15:0];
+        write_enable_data = tr_wdata[0];
+        if (soft_clearing) begin
+            write_address = {1'b0, soft_index};
+            {write_high, write_mid, write_rate, write_gain, write_phase, write_enable} = 6'b111111;
+            write_high_data = 20'd100;
+            write_mid_data = 24'd0;
+            write_rate_data = 32'd0;
+            write_gain_data = 18'd16384;
+            write_phase_data = 16'd0;
+            write_enable_data = 1'b0;
+        end else if (report_now) begin
+            write_address = {1'b1, read_target};
+            {write_high, write_mid, write_rate, write_gain, write_phase, write_enable} = {6{back_takes}};
+            write_high_data = back_tau0[59:40];
+            write_mid_data = back_tau0[39:16];
+            write_rate_data = read_rate;
+            write_gain_data = read_gain;
+            write_phase_data = read_phase;
+            write_enable_data = read_enable;
+        end
+    end
+
+    always @(posedge reg_clk) begin
+        if (write_high)
+            tau_high[write_address] <= write_high_data;
+        if (write_mid)
+            tau_mid[write_address] <= write_mid_data;
+        if (write_rate)
+            rate[write_address] <= write_rate_data;
+        if (write_gain)
+            gain[write_address] <= write_gain_data;
+        if (write_phase)
+            phase[write_address] <= write_phase_data;
+        if (write_enable)
+            enable[write_address] <= write_enable_data;
+        if (take_report) begin
+            tau_low[read_target] <= back_tau0[15:0];
+            ts0_store[read_target] <= back_ts0;
+            gen[read_target] <= back_gen;
+        end
+    end
+
     always @(posedge reg_clk) begin
         ts_phase <= ts_phase == 3'd4 ? 3'd0 : ts_phase + 3'd1;
-        if (ts_phase != 3'd4)
+        if (ts_phase != 3'd4) begin
             ts_mirror <= ts_mirror + 48'd1;
+            mirror_rest <= mirror_rest == 2'd2 ? 2'd0 : mirror_rest + 2'd1;
+        end
 
-        if (back_reg_valid && !reg_rst) begin
-            if (back_kind == BACK_TIME) begin
-                ts_mirror <= back_ts0;
-                ts_phase <= 3'd0;
-            end else if (back_kind == BACK_REPORT && pending[back_kind_target] && back_gen == commits) begin
-                pending[back_kind_target] <= 1'b0;
-                active_tau0[back_kind_target] <= back_tau0;
-                active_ts0[back_kind_target] <= back_ts0;
-                active_rate[back_kind_target] <= shadow_rate[back_kind_target];
-                active_gain[back_kind_target] <= shadow_gain[back_kind_target];
-                active_phase[back_kind_target] <= shadow_phase[back_kind_target];
-                active_enable[back_kind_target] <= shadow_enable[back_kind_target];
-                active_gen[back_kind_target] <= back_gen;
-            end else if (back_gen != active_gen[back_kind_target]) begin
-                report_error <= 1'b1;
+        if (report_now && back_kind == BACK_TIME) begin
+            ts_mirror <= back_ts0;
+            mirror_rest <= back_rest;
+            ts_phase <= 3'd0;
+        end
+        if (take_report)
+            pending[back_target] <= 1'b0;
+        else if (set_report && !back_active)
+            report_error <= 1'b1;
+
+        // soft reset: shadow sets cleared one a cycle, then committed like a COMMIT
+        if (soft_reset)
+            soft_due <= 1'b1;
+        if (soft_due && !soft_clearing && !soft_cleared && !(|pending)) begin
+            soft_clearing <= 1'b1;
+            soft_index <= 3'd0;
+        end
+        if (soft_clearing) begin
+            soft_index <= soft_index + 3'd1;
+            if (soft_index == 3'd7) begin
+                soft_clearing <= 1'b0;
+                soft_cleared <= 1'b1;
             end
         end
 
-        if (commit_now) begin
+        if (commit_now || soft_commit) begin
             commits <= commits + 8'd1;
             pending <= {TARGETS{1'b1}};
-            pending_delay <= delay_written;
+            pending_delay <= soft_commit ? {TARGETS{1'b1}} : delay_written;
             delay_written <= {TARGETS{1'b0}};
         end
-
-        if (shadow_write) begin
-            case (field_word)
-                4'd0: begin
-                    shadow_delay_int[field_target] <= tr_wdata[19:0];
-                    delay_written[field_target] <= 1'b1;
-                end
-                4'd1: begin
-                    shadow_delay_frac[field_target] <= tr_wdata[23:0];
-                    delay_written[field_target] <= 1'b1;
-                end
-                4'd2: shadow_rate[field_target] <= tr_wdata;
-                4'd3: shadow_gain[field_target] <= tr_wdata[17:0];
-                4'd4: shadow_phase[field_target] <= tr_wdata[15:0];
-                default: shadow_enable[field_target] <= tr_wdata[0];
-            endcase
+        if (soft_commit) begin
+            soft_due <= soft_reset;
+            soft_cleared <= 1'b0;
         end
+
+        if (shadow_write && (field[F_HIGH] || field[F_MID]))
+            delay_written[field_target] <= 1'b1;
     end
 
     // access
     always @(posedge reg_clk) begin
-        tr_status <= ST_OK;
-        tr_rdata <= 32'd0;
-        if (!tr_addr[7]) begin
-            case (field_word)
-                4'd0: tr_rdata <= {12'd0, shadow_delay_int[field_target]};
-                4'd1: tr_rdata <= {8'd0, shadow_delay_frac[field_target]};
-                4'd2: tr_rdata <= shadow_rate[field_target];
-                4'd3: tr_rdata <= {14'd0, shadow_gain[field_target]};
-                4'd4: tr_rdata <= {16'd0, shadow_phase[field_target]};
-                4'd5: tr_rdata <= {31'd0, shadow_enable[field_target]};
-                4'd11: tr_rdata <= active_tau0[field_target][31:0];
-                4'd12: tr_rdata <= {4'd0, active_tau0[field_target][59:32]};
-                4'd13: tr_rdata <= active_ts0[field_target][31:0];
-                4'd14: tr_rdata <= {16'd0, active_ts0[field_target][47:32]};
-                4'd15: tr_rdata <= {16'd0, active_gen[field_target], 5'd0, active_enable[field_target],
-                                    delay_written[field_target], pending[field_target]};
-                default: tr_status <= ST_ERROR;
-            endcase
-            if (tr_write && field_word < 4'd6 && any_pending)
-                tr_status <= ST_BUSY;
-        end else begin
-            case (tr_addr)
-                8'h80: if (tr_write && tr_wdata[0] && !commit_now) tr_status <= ST_BUSY;
-                8'h81: tr_rdata <= {13'd0, report_error, time_sent, loaded_seen, restoring, pending};
-                8'h82: tr_rdata <= ts_mirror[31:0];
-                8'h83: tr_rdata <= {16'd0, ts_mirror[47:32]};
-                8'h84: tr_rdata <= {24'd0, commits};
-                default: tr_status <= ST_ERROR;
-            endcase
+        if (access_now) begin
+            tr_status <= access_error ? ST_ERROR : access_busy ? ST_BUSY : ST_OK;
+            tr_rdata <= part_other |
+                        ({32{field[F_HIGH]}} & {12'd0, read_high}) |
+                        ({32{field[F_MID]}} & {8'd0, read_mid}) |
+                        ({32{field[F_RATE]}} & read_rate) |
+                        ({32{field[F_GAIN]}} & {14'd0, read_gain}) |
+                        ({32{field[F_PHASE]}} & {16'd0, read_phase}) |
+                        ({32{field[F_ENABLE]}} & {31'd0, read_enable}) |
+                        ({32{field[F_TAU_LOW]}} & {read_mid[15:0], read_low}) |
+                        ({32{field[F_TAU_HIGH]}} & {4'd0, read_high, read_mid[23:16]}) |
+                        ({32{field[F_TS0_LOW]}} & read_ts0[31:0]) |
+                        ({32{field[F_TS0_HIGH]}} & {16'd0, read_ts0[47:32]}) |
+                        ({32{field[F_STATE]}} & {16'd0, read_gen, 5'd0, read_enable, 2'd0});
         end
     end
 

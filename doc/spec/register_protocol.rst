@@ -215,7 +215,8 @@ Register copies in other domains
 --------------------------------
 
 Every configuration register is owned by ``reg_clk`` and cleared only at configuration and by ``SOFT_RESET``.
-``SOFT_RESET`` returns the registers of the register tables to their reset values and leaves the target registers, the live bank and the hop table contents as they are, because a target or the datapath may be using them.
+``SOFT_RESET`` returns the registers of the register tables and the target registers to their reset values, the target registers through a commit as described under Target commit.
+It leaves the live bank and the hop table contents as they are, because the datapath may be using them.
 A domain sees each one as a copy that ``reg_clk`` writes through a request and acknowledge handshake.
 After a reset of the domain, its copies hold their reset values and its ``cfg_loaded`` is low, and the block keeps its outputs in their safe state.
 ``reg_clk`` then writes every register of that domain again and finally raises ``cfg_loaded``.
@@ -304,7 +305,19 @@ Every target then takes its pending set when no echo of its own is leaving, as t
 
 While any target still holds a pending set, writes to every shadow register and a further ``COMMIT`` are answered ``BUSY``, so no target can run a mix of two scenarios.
 ``COMMIT`` is also answered ``BUSY`` while ``sys_clk`` is in reset or has not yet been replayed.
+The restore sets of a replay come from the active copies, so a shadow write is stored and answered ``OK`` while ``sys_clk`` is in reset or being replayed, and the next ``COMMIT`` carries it.
 Reads of the shadow registers, the active copies and the status are always answered.
+
+Soft reset
+~~~~~~~~~~
+
+``SOFT_RESET`` returns the target registers to their reset values along the path of a commit, so that no target runs a mix of two sets.
+As soon as no target holds a pending set, the shadow registers of the eight targets are written with their reset values, one target a cycle, and every ``delay written`` flag is cleared.
+The shadow registers are then committed as soon as a ``COMMIT`` would be accepted, every set in mode 1 and with the next commit number.
+Each target takes its set when no echo of its own is leaving and stops echoing, and its report makes the reset values its active copy, with ``ts0`` at the take.
+From the ``SOFT_RESET`` until that commit, shadow writes and ``COMMIT`` are answered ``BUSY``.
+A set that is pending at the ``SOFT_RESET`` is therefore taken first, and a ``sys_clk`` reset in the meantime delays the commit until the replay is complete.
+The commit number, the timestamp mirror and the report error flag keep their values, and a ``reg_clk`` reset does not stop the sequence.
 
 Running delay and timestamp
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,6 +365,10 @@ Requests that meet
      - ``BUSY``
    * - shadow target write or ``COMMIT`` while a pending set is held
      - ``BUSY``
+   * - shadow target write while ``sys_clk`` is in reset or being replayed
+     - stored and ``OK``; the next ``COMMIT`` carries it
+   * - ``SOFT_RESET`` while a target holds a pending set
+     - the pending set is taken first and the reset sets are committed after it; shadow writes and ``COMMIT`` are ``BUSY`` until then
    * - operation on a register of a domain in reset
      - ``ERROR``, no effect
    * - operation on a domain that is being replayed
@@ -406,7 +423,7 @@ Reset of ``reg_clk``
 --------------------
 
 A ``reg_clk`` reset ends the session, empties the cache and the receive and transmit paths, and stops any operation in progress.
-It keeps every register, the session counter, the live bank, the drain state, the shadow registers, the pending sets and the active copies.
+It keeps every register, the session counter, the live bank, the drain state, the shadow registers, the pending sets, the active copies and a soft reset of the target registers that is still in progress.
 After the reset every request is answered ``NO_SESSION`` until a session is opened.
 A request executed just before the reset may have lost its response, so the PC cannot tell whether it ran.
 
@@ -414,7 +431,7 @@ Protocol model
 --------------
 
 The protocol is checked in Murphi (``proto/regproto.m``, run by ``make model``).
-The model holds PC clients, a link that loses, repeats and reorders packets, the engine with its sessions and cache, the hop bank swap with its drain and its pulses, two targets with their pending sets and active copies, one mirrored ``sys_clk`` register, and resets of ``reg_clk`` and ``sys_clk`` at any point.
+The model holds PC clients, a link that loses, repeats and reorders packets, the engine with its sessions and cache, the hop bank swap with its drain and its pulses, two targets with their pending sets and active copies, the soft reset of the target registers, one mirrored ``sys_clk`` register, and resets of ``reg_clk`` and ``sys_clk`` at any point.
 Every transfer between ``reg_clk`` and ``sys_clk`` is a separate step that a reset of either side can cut off.
 A message that its receiver does not expect is an error.
 
@@ -434,7 +451,7 @@ A message that its receiver does not expect is an error.
    * - copies
      - a loaded ``sys_clk`` domain that ``reg_clk`` sees running holds every committed register
    * - deadlock
-     - every run ends, and every state without an enabled step is a finished one (clients done, no set pending, no drain, ``sys_clk`` loaded)
+     - every run ends, and every state without an enabled step is a finished one (clients done, no set pending, no soft reset due, no drain, ``sys_clk`` loaded)
 
 The full model at the smallest colliding size does not finish within five minutes, so ``make model`` runs it in four configurations.
 Each configuration is checked exhaustively.
@@ -456,17 +473,17 @@ Each configuration is checked exhaustively.
      - 2, 1 (any)
      - none
      - ``reg_clk``
-     - 10,129,478
+     - 21,394,431
    * - ``resets``
      - 1, 2 (any)
      - none
      - ``reg_clk``, ``sys_clk``
-     - 25,046,333
+     - 36,049,919
    * - ``sequences``
      - 1, 3 (any)
      - none
      - ``sys_clk``
-     - 1,571,937
+     - 2,369,719
 
 The model leaves out the following, which the testbench covers instead: requests of more than one operation, more than two targets, link faults together with a ``sys_clk`` reset or with the hop bank and target operations, more than one reset of each kind, the values of the hop table rows, the timestamp mirror, descriptors, and the domains other than ``reg_clk`` and ``sys_clk``, whose replay uses the same mechanism as the mirrored register.
 A data value in the model is one bit, which is enough to tell two consecutive commits apart.

@@ -105,7 +105,7 @@ module tb_frame;
     wire [31:0] sys_pattern = {~sys_count, sys_count};
     wire [6:0]  cfg_sram_rd_delay;
     wire [24:0] cfg_sup_adc_test0;
-    wire        cmd_trig_pop, cmd_sup_restart, cmd_fe_spi_go;
+    wire        cmd_trig_pop, cmd_sup_restart, cmd_fe_spi_go, cmd_soft_reset;
     reg         busy_fe_spi_go = 1'b0;
     integer     trig_pops = 0, restarts = 0, spi_goes = 0;
     always @(posedge sys_clk) if (cmd_trig_pop) trig_pops = trig_pops + 1;
@@ -132,7 +132,7 @@ module tb_frame;
         .sts_t7_omitted(32'hcafe0007), .sts_cap_state(4'h9), .sts_sup_cause(11'h5a3),
         .cfg_sram_rd_delay(cfg_sram_rd_delay), .cfg_sup_adc_test0(cfg_sup_adc_test0),
         .cmd_trig_pop(cmd_trig_pop), .cmd_sup_restart(cmd_sup_restart),
-        .cmd_fe_spi_go(cmd_fe_spi_go), .busy_fe_spi_go(busy_fe_spi_go)
+        .cmd_fe_spi_go(cmd_fe_spi_go), .busy_fe_spi_go(busy_fe_spi_go), .cmd_soft_reset(cmd_soft_reset)
     );
 
     // targets with a stand-in for the target channels
@@ -151,8 +151,9 @@ module tb_frame;
     reg          hold_takes = 1'b0;
 
     target_regs targets (
-        .reg_clk(reg_clk), .reg_rst(reg_rst), .tr_valid(tr_valid), .tr_write(tr_write), .tr_addr(tr_addr),
-        .tr_wdata(tr_wdata), .tr_done(tr_done), .tr_status(tr_status), .tr_rdata(tr_rdata),
+        .reg_clk(reg_clk), .reg_rst(reg_rst), .soft_reset(cmd_soft_reset), .tr_valid(tr_valid),
+        .tr_write(tr_write), .tr_addr(tr_addr), .tr_wdata(tr_wdata), .tr_done(tr_done), .tr_status(tr_status),
+        .tr_rdata(tr_rdata),
         .sys_clk(sys_clk), .sys_rst(sys_rst), .xs_ts(xs_ts),
         .tp_valid(tp_valid), .tp_mode(tp_mode), .tp_tau0(tp_tau0), .tp_ts0(tp_ts0), .tp_rate(tp_rate),
         .tp_gain(tp_gain), .tp_phase(tp_phase), .tp_enable(tp_enable), .tp_take(tp_take),
@@ -673,8 +674,26 @@ module tb_frame;
         repeat (50) @(posedge reg_clk);
         single(8'h01, 24'h001080, 32'd1, status, result);
         check(status == 8'd2, "COMMIT while sys_clk is in reset answered BUSY");
+        single(8'h01, 24'h001023, 32'h3000, status, result);
+        check(status == 8'd0, "T2_GAIN shadow write while sys_clk is in reset");
+
+        // the restore sets are held, so the replay is still running at the next accesses
+        hold_takes = 1'b1;
         @(posedge sys_clk);
         sys_rst = 1'b0;
+        tries = 0;
+        while (tp_valid != 8'hff && tries < 2000) begin
+            @(posedge sys_clk);
+            tries = tries + 1;
+        end
+        check(tp_valid == 8'hff && tp_mode == 16'haaaa && !tp_loaded, "restore sets offered and held");
+        single(8'h01, 24'h001024, 32'h0123, status, result);
+        check(status == 8'd0, "T2_PHASE shadow write during the replay");
+        single(8'h02, 24'h001023, 32'd0, status, result);
+        check(status == 8'd0 && result == 32'h3000, "T2_GAIN reads back during the replay");
+        single(8'h01, 24'h001080, 32'd1, status, result);
+        check(status == 8'd2, "COMMIT during the replay answered BUSY");
+        hold_takes = 1'b0;
         tries = 0;
         while (!tp_loaded && tries < 2000) begin
             @(posedge sys_clk);
@@ -683,6 +702,15 @@ module tb_frame;
         check(tp_loaded, "targets restored after the sys_clk reset");
         check(xs_ts % 3 == 0 || xs_ts > 48'd3000, "timestamp restored");
         check(tp_tau0[60 +: 60] == {20'd650, 40'd0} && tp_mode[3:2] == 2'd2, "target 1 restore set");
+        check(tp_gain[36 +: 18] == 18'h4000, "target 2 restored with its active gain");
+        repeat (100) @(posedge reg_clk);
+        single(8'h01, 24'h001080, 32'd1, status, result);
+        check(status == 8'd0, "COMMIT after the replay");
+        repeat (200) @(posedge reg_clk);
+        check(tp_mode[5:4] == 2'd0 && tp_gain[36 +: 18] == 18'h3000 && tp_phase[32 +: 16] == 16'h0123 &&
+              tp_tau0[60 +: 60] == {20'd650, 40'd0}, "writes of the replay reach target 2, target 1 keeps its delay");
+        single(8'h02, 24'h00102f, 32'd0, status, result);
+        check(status == 8'd0 && result[15:8] == 8'd2 && result[0] == 1'b0, "T2_STATE commit 2, nothing pending");
 
         // hop table shadow bank, swap and drain
         single(8'h01, 24'h010125, 32'hdeadbeef, status, result);
@@ -800,6 +828,22 @@ module tb_frame;
         check(status == 8'd0 && result == 32'h1ffffff && cfg_sup_adc_test0 == 25'h1ffffff && mon_cfg_loaded,
               "mon_clk replayed before the first read after its reset");
 
+        // a scenario in target 3, and a set of target 4 left pending at the soft reset
+        single(8'h01, 24'h001030, 32'd777, status, result);
+        single(8'h01, 24'h001032, 32'd5, status, result);
+        single(8'h01, 24'h001033, 32'h1234, status, result);
+        single(8'h01, 24'h001035, 32'd1, status, result);
+        single(8'h01, 24'h001080, 32'd1, status, result);
+        check(status == 8'd0, "COMMIT of target 3");
+        repeat (200) @(posedge reg_clk);
+        single(8'h02, 24'h00103f, 32'd0, status, result);
+        check(status == 8'd0 && result[2] && !result[0] && tgt_enabled == 8'h08, "target 3 enabled and active");
+        saved_word = result;
+        hold_takes = 1'b1;
+        single(8'h01, 24'h001043, 32'h2000, status, result);
+        single(8'h01, 24'h001080, 32'd1, status, result);
+        check(status == 8'd0 && tp_valid != 8'd0, "COMMIT of target 4, sets held");
+
         // SOFT_RESET returns every register and every copy to its reset value
         single(8'h01, 24'h002000, 32'd0, status, result);
         single(8'h01, 24'h000200, 32'h321, status, result);
@@ -819,6 +863,45 @@ module tb_frame;
         check(cfg_desc_enable == 1'b1 && cfg_sram_rd_delay == 7'h0f && cfg_det_thr_on == 19'h7ffff &&
               cfg_sup_adc_test0 == 25'h1001401, "copies at their reset values");
         check(domain_state == 8'hf0, "every domain loaded after the soft reset");
+
+        // the target registers follow once the pending sets are taken
+        single(8'h02, 24'h001033, 32'd0, status, result);
+        check(status == 8'd0 && result == 32'h1234, "T3_GAIN kept while a set is pending");
+        single(8'h01, 24'h001033, 32'h0777, status, result);
+        check(status == 8'd2, "shadow write after SOFT_RESET answered BUSY while a set is pending");
+        single(8'h01, 24'h001080, 32'd1, status, result);
+        check(status == 8'd2, "COMMIT after SOFT_RESET answered BUSY while a set is pending");
+        hold_takes = 1'b0;
+        tries = 0;
+        while (tgt_enabled != 8'd0 && tries < 4000) begin
+            @(posedge sys_clk);
+            tries = tries + 1;
+        end
+        repeat (200) @(posedge reg_clk);
+        check(tgt_enabled == 8'd0 && tp_valid == 8'd0, "every target takes the reset set and stops");
+        check(tp_mode == 16'h5555 && tp_enable == 8'd0 && tp_rate == 256'd0 && tp_phase == 128'd0 &&
+              tp_gain == {8{18'd16384}} && tp_tau0 == {8{20'd100, 40'd0}}, "reset sets carry the reset values");
+        start_access(session, number);
+        add_op(8'h02, 24'h001030, 32'h0);
+        add_op(8'h02, 24'h001032, 32'h0);
+        add_op(8'h02, 24'h001033, 32'h0);
+        add_op(8'h02, 24'h001035, 32'h0);
+        add_op(8'h02, 24'h00103f, 32'h0);
+        add_op(8'h02, 24'h00103c, 32'h0);
+        add_op(8'h02, 24'h001043, 32'h0);
+        add_op(8'h02, 24'h001081, 32'h0);
+        send_request(1'b0);
+        wait_frame(arrived);
+        check(arrived && got[45] == 8'd0 && op_result_of(0) == 32'd100 && op_result_of(1) == 32'd0 &&
+              op_result_of(2) == 32'h4000 && op_result_of(3) == 32'd0 && op_result_of(6) == 32'h4000,
+              "target shadow registers at their reset values");
+        result = op_result_of(4);
+        check(result[15:8] == saved_word[15:8] + 8'd2 && result[2:0] == 3'd0 &&
+              op_result_of(5) == {4'd0, 20'd100, 8'd0}, "active copy of target 3 at its reset value");
+        check(op_result_of(7) == 32'h10000, "nothing pending or restoring after the soft reset");
+        number = number + 16'd1;
+        single(8'h01, 24'h001033, 32'h0777, status, result);
+        check(status == 8'd0, "shadow write accepted again");
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
