@@ -159,6 +159,7 @@ Crossing
 
 The crossing buffer has 16 entries of 79 bits in distributed RAM.
 On every ``adc_clk`` edge it takes the crossing word of the sample that ``iq_correct`` presents, or code 3 with zero data while ``rx_valid`` is low, together with a lap bit, bit 4 of a 5-bit write count.
+Words of code 0 and 2 also carry the hop and exponent of the last ``EV_PULSE`` written since the ``adc_clk`` reset (:doc:`datapath`, crossing word), which ``hold_off`` uses after a gap.
 A Gray-coded copy of the write count is read on the ``sys_clk`` side.
 
 Phase measurement
@@ -541,7 +542,9 @@ The ADC model in ``tb/capture/adc_serializer.v`` carries each sample's index in 
    * - ``pll``, 3
      - output periods, lock, ``sys_clk`` a quarter period before CLKOS and on the ``ref_clk`` edge, the same after four PLL0 resets
    * - ``latency``, 8
-     - latency equal to the picosecond after every reset of ``adc_clk``, ``sys_clk`` and PLL0, crossing delay within its window, capture latency as derived, timestamps continuous and restored, code 3 while closed, no slip
+     - latency equal to the picosecond after every reset of ``adc_clk``, ``sys_clk`` and PLL0, crossing delay within its window, capture latency as derived, timestamps continuous and restored, code 3 while closed, no slip, and after one ``adc_clk`` reset the test pattern and ``align_req`` from its first cycle, with no sample valid before the alignment succeeds
+   * - ``trim``, 2
+     - ``CAP_PHASE`` within a step of the measured ``adc_clk`` to ``sys_clk`` delay, then trims 5 and 20 steps above and below the phase, each set across a ``sys_clk`` reset: latency one sample longer exactly when the trim lies above the phase, ``CAP_MARGIN`` the circular distance from ``CAP_PHASE`` to ``CAP_TRIM`` and within a step of the offset, no slip
    * - ``skew``, 5
      - lanes up to a bit late against the reference and DELAYF taps, with the same latency, and a lane two bits late refused
    * - ``drift``, 2
@@ -549,22 +552,31 @@ The ADC model in ``tb/capture/adc_serializer.v`` carries each sample's index in 
    * - ``playback``, 2
      - codes and lane order at ``LAT_OUT`` with unity and with non-trivial correction, saturation, mute time, code 0 while the registers are not loaded
 
-``tb/capture/run.sh faults`` plants nine faults in copies of the RTL and passes only if each is caught.
-``tb/capture/timing.sh`` places ``tb/capture/capture_timing.v`` with the pins of the image and every 100 MHz domain at 133 MHz, on four seeds and both speed grades.
-The geared I/O cells need their pins, so the block is placed with them and not out of context.
+``tb/capture/run.sh faults`` plants twelve faults in copies of the RTL and passes only if each is caught.
+Among them are a sign error in the trim offset and a reversed trim comparison, caught by the ``trim`` variants, and a capture that reports itself aligned from its reset.
 
-.. list-table:: Placed timing at 133 MHz, four seeds
+The unit ``capture`` of ``flow/ooc_units.csv`` is timed by ``make ooc UNIT=capture`` (or ``tb/capture/timing.sh``), which runs ``scripts/ooc.py``.
+It places ``tb/capture/capture_timing.v`` in the whole device with the image's pins from ``constraints/drfm.lpf`` and the harness pins from ``tb/capture/capture_timing.lpf``, on seeds 1 to 4 and both speed grades.
+``adc_clk``, ``sys_clk``, ``meas_clk`` and the phase clock of ``clock_gen`` are constrained to 133.3 MHz and ``mon_clk`` to 51.7 MHz, a third above their rates.
+The geared I/O cells need their pins, so the block is placed with them and not out of context.
+The figures below were taken with the stamp of the last pulse in the crossing word (1,788 LUT4 equivalents, 1,440 flip-flops, 4 multipliers).
+
+.. list-table:: Placed timing at 133.3 MHz, four seeds
    :header-rows: 1
 
    * - Grade
      - ``sys_clk``
      - ``adc_clk``
    * - 8
-     - 160.4 to 179.8 MHz
-     - 132.3 to 143.2 MHz, one seed short
+     - 169.1 to 175.3 MHz
+     - 139.2 to 144.1 MHz
    * - 7
-     - 149.8 to 155.5 MHz
-     - 123.9 to 128.4 MHz, every seed short
+     - 147.8 to 155.0 MHz
+     - 124.0 to 127.6 MHz, every seed short
+
+Grade 8 nevertheless fails on seed 4, where nextpnr stops on a hold violation of 0.09 ns between the two stages of ``meas_sys_sync``, the ``meas_clk`` synchronizer of the ``sys_clk`` copy, two flip-flops in one tile with 0.50 ns of clock skew between them.
+The other seeds of grade 8 meet every clock and hold.
+Before the stamp was added, the run of ``runs/2026-12-21-ooc.md`` met every clock on all four seeds of grade 8, with ``adc_clk`` at 140.4 to 146.0 MHz.
 
 The ``adc_clk`` limit is the path from the IDDRX2F registers through the unregistered multipliers of ``iq_correct``, 2.2 to 2.9 ns of routing from the left bank to the multiplier and 3.1 ns (grade 8) or 3.5 ns (grade 7) through it.
 A register on the ADC words would remove it but would add a cycle to the four samples of ``ADC_TO_DET``.

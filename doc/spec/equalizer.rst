@@ -32,8 +32,8 @@ A latency is counted from the cycle in which a word is on the first signal to th
    * - ``EV_PULSE`` on ``xs_word``
      - ``ht_rd_req``
      - 1
-   * - ``EV_PULSE`` on ``xs_word``
-     - ``ho_tap_load``, with sample ``le - GUARD`` on ``ho_word``
+   * - ``EV_PULSE`` or a restore word on ``xs_word``
+     - ``ho_tap_load``, with sample ``le - GUARD`` or a gap word on ``ho_word``
      - 7
    * - ``EV_PULSE`` on ``xs_word``
      - entry written, ``ph_head`` advanced, ``ph_open`` high
@@ -81,6 +81,28 @@ The request is still held until its acknowledge, and the late row is discarded.
 ``live_bank_valid`` is high once the live bank has been copied into ``sys_clk`` after a reset.
 A pulse event that arrives while it is low raises no request, and the pulse is not entered in the history.
 
+Restore after a gap
+~~~~~~~~~~~~~~~~~~~
+
+After a gap in the stream ``hold_off`` takes back the taps and exponent of the last pulse from the stamp that the crossing writes into every word of code 0 and 2 (:doc:`../specification`, echoes after a recovery, and :doc:`datapath`, crossing word).
+A gap word has ``xs_valid`` low or code 3.
+The first word after at least ``EV_PULSE_AT + GUARD`` gap words is a restore word if its code is 0 or 2 and bit 49 is set.
+It starts the sequence above with the hop in bits 45:38 and the exponent in bits 48:46, so ``ho_tap_load`` comes 7 cycles after it, with a word of the gap on ``ho_word``.
+
+A restore whose row misses cycle 6 leaves the taps and exponent as they were, and ``ho_row_late`` stays low, because no pulse is lost.
+A restore opens no entry in ``pulse_history``, which reads only the event code, the fields of ``EV_PULSE`` and ``long`` of ``EV_TRAIL``.
+
+Only the first word after the gap is examined.
+After a shorter gap, after a first word without bit 49, or with ``live_bank_valid`` low in that word, the taps stay as they are until the next pulse.
+A ``sys_clk`` reset counts as a long gap, so the first stamped word after the reset restores the taps.
+
+An event replaces a switch that is still pending, so an ``EV_PULSE`` up to 6 words after a restore word decides the taps.
+If the restore's request is still waiting for its acknowledge, the address changes to the new row and the next acknowledge, which is for the old address, is ignored.
+The request stays up and is acknowledged again with the new row.
+An acknowledge in the cycle of the new event still belongs to the old request and ends it, and the new request follows.
+The hop table answers the equalizer one cycle after a request, so only an ``EV_PULSE`` in the word after the restore word meets a waiting request, and its row arrives in cycle 3, in time for its switch.
+Two ``EV_PULSE`` words are at least 35 words apart, so they never meet in this way.
+
 Equalizer and storage scaling
 -----------------------------
 
@@ -117,7 +139,7 @@ The exponent is registered with the taps and travels with the sample to ``store_
      - words 0 to 11 of the hop row, exponent of the pulse
    * - ``ho_row_late``
      - 1
-     - one cycle, the row missed its switch
+     - one cycle, the row of a pulse missed its switch
    * - ``eq_valid``, ``eq_ts``, ``eq_event``, ``eq_exp``
      - 1, 48, 42, 3
      - sideband of the equalizer output, ``eq_event`` is the crossing word bits 77:36
@@ -231,7 +253,7 @@ Reset
    * - Module
      - Effect of a ``sys_clk`` reset
    * - ``hold_off``
-     - the valid flags of the line clear, so ``ho_valid`` stays low for 44 cycles after the reset, and a row request and a pending switch are dropped
+     - the valid flags of the line clear, so ``ho_valid`` stays low for 44 cycles after the reset, a row request and a pending switch are dropped, and the reset counts as a long gap for the restore
    * - ``hop_equalizer``
      - unity taps and exponent 0, ``eq_valid`` low, and the zeros that enter while ``ho_valid`` is low flush the chain before the first valid sample leaves
    * - ``store_scale``
@@ -247,51 +269,52 @@ Control outputs are never unknown after a reset, while ``st_ts``, ``st_sample`` 
 Resources and timing
 --------------------
 
-The figures come from ``yosys synth_ecp5 -nowidelut`` and from ``nextpnr-ecp5 --out-of-context --85k --package CABGA381`` at 133 MHz, a third above ``sys_clk``, on seeds 1 to 4 (``tb/eqhist/ooc.sh``).
+The figures come from ``make ooc UNIT=eqhist`` and ``make ooc UNIT=pulse_history``, which run ``scripts/ooc.py`` on their rows of ``flow/ooc_units.csv``.
+Each unit is synthesized with ``yosys synth_ecp5 -nowidelut`` and placed and routed with ``nextpnr-ecp5 --out-of-context --85k --package CABGA381`` on grades 8 and 7 and seeds 1 to 4, with ``sys_clk`` at 133.3 MHz, a third above its rate.
+The unit ``eqhist`` is ``hold_off``, ``hop_equalizer``, ``store_scale`` and ``echo_summer`` in the harness ``tb/eqhist/eqhist_ooc.v``.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - LUTs
+     - LUT4 equivalents
      - Flip-flops
      - Block RAMs
      - Multipliers
      - Grade 8, MHz
      - Grade 7, MHz
-   * - ``hold_off``, ``hop_equalizer``, ``store_scale``, ``echo_summer``
-     - 2,640
-     - 5,830
+   * - ``eqhist``
+     - 2,404
+     - 5,990
      - 4
      - 48
-     - 124.8 to 129.1
-     - 108.0 to 113.0
-   * - the same without ``echo_summer``
-     -
-     -
-     -
-     -
-     - 143.2 to 151.1
-     - 119.8 to 135.7
-   * - ``pulse_history``, seeds 1 and 2
-     - 2,879
+     - 133.0 to 150.2, 3 seeds of 4 at 133.3
+     - 119.9 to 134.0, 1 seed of 4 at 133.3
+   * - ``pulse_history``
+     - 2,705
      - 1,570
      - 16
      - 0
-     - 140.4 to 142.5
-     - 114.8 to 122.6
+     - 135.0 to 142.5, every seed
+     - 114.8 to 122.6, no seed
 
+The ``eqhist`` row was taken with the restore after a gap in ``hold_off``, and the ``pulse_history`` row comes from ``runs/2026-12-21-ooc.md``.
+Before the restore, the same flow gave ``eqhist`` 143.3 to 152.9 MHz on grade 8 with every seed at 133.3 MHz, and 118.6 to 132.2 MHz on grade 7 (``runs/2026-12-21-ooc.md``).
+The restore adds 26 LUT4 equivalents and 8 flip-flops, and the worst path of every seed, before and after, runs from a sample or tap register into an equalizer multiplier, so the loss on grade 8 (seed 2 at 133.0 MHz) is a change of placement and not a longer path.
+The multipliers are mapped by Yosys without their internal registers.
 Every seed meets the 100 MHz of ``sys_clk`` on both grades.
-The figures above were taken with a two-cycle summer, whose path ran through three adder levels and the two LUT levels of the saturation, and which missed the 133 MHz margin on both grades.
-The summer now registers its pair sums in a third cycle, and alone it reaches 157.7 MHz on grade 8 and 139.6 MHz on grade 7 (seed 1), against 131.9 MHz and 114.9 MHz in two cycles.
-The equalizer is limited by its multipliers, which Yosys maps without their internal registers.
+The summer adds its pair sums in a third cycle because with two cycles it reached only 131.9 MHz on grade 8 and 114.9 MHz on grade 7 alone (seed 1).
 
 Verification
 ------------
 
 The development testbenches in ``tb/eqhist`` run on Icarus and print the number of passed and failed checks.
 ``run_eqchain.py`` sends pulses of changing hops 8 samples apart through ``hold_off``, ``hop_equalizer`` and ``store_scale`` against its own cycle reference (``tb/eqhist/eq_ref.py``), with bank changes at the event, a row acknowledged in the last allowed cycle, a late row, a closed crossing, a run of code 3, a reset in mid-pulse with an event in the first cycle after it, full-scale stretches and taps of one half for exact rounding ties.
-It compares every stored sample, timestamp and event, every tap switch and late flag, the latency of 51 cycles, and every sum of ``echo_summer`` with saturation.
+Every word of code 0 and 2 carries the stamp of the last pulse as the crossing writes it, including pulses whose ``EV_PULSE`` fell into a gap.
+The last 2,600 cycles hold the restore cases: gaps of 37 and 36 words, a code 3 gap ended by a code 2 word, a first word without the stamp flag, a restore with a late row, an ``EV_PULSE`` one and two words after a restore word (stale acknowledges) and in the cycle of its acknowledge, a live bank not loaded at the first word, and a ``sys_clk`` reset followed by a stamped word.
+The bench's hop table port reads the address of the first cycle of a request, so a stale acknowledge carries the old row.
+It compares every stored sample, timestamp and event, every row request, tap switch and late flag, the latency of 51 cycles, and every sum of ``echo_summer`` with saturation.
 The equalizer input, taps and exponents of the reference are also fed to ``equalize`` and ``store`` of the bit-exact model.
 ``run_history.py`` covers the cases listed in its header, with eight readers on the read port throughout, and compares entries read back, descriptors, ``ph_head``, ``ph_open``, the counters and the read latency.
 Both were seen to fail on planted faults in copies of the RTL (a switch one cycle late, a rounding constant, a saturation bound, the double freeing of an entry, a gap boundary, the width of a lost pulse, descriptor flags, the full limit, the collision bypass).
+``run_eqchain.py`` also fails on each of ten faults of the restore in copies of ``hold_off.v``: the restore disabled, the gap limit one word short or long, the stale mark never set, set in the cycle of an acknowledge, or dropping the request, a late flag on a restore, code 2 words not restoring, the stamp flag ignored, and a reset that does not count as a gap.

@@ -164,12 +164,13 @@ A register ``"data"`` may be negative for a signed register and is written in tw
      - none
      - pulses whose hop event is carried by sample ``at`` or later use the other bank
    * - ``reset``
-     - ``domain``
-     - none; the scenario lists the affected DAC samples in ``compare_mask``
+     - ``domain``, ``length_ns``
+     - unity taps from ``at`` for domain ``mon`` (see Decisions), none for the others
    * - ``clock_loss``
-     - ``duration``
-     - none; as for ``reset``
+     - ``duration`` in ns, ``clock`` (``ref`` by default, or ``adc``), ``status_pins``
+     - unity taps from ``at`` for ``ref``, none for ``adc``
 
+The model does not know how long the image takes to recover, so a scenario with a ``reset`` or a ``clock_loss`` lists the affected DAC samples in ``compare_mask``.
 The model applies a timed write exactly at ``at``, while the image applies it after the latency of the register path.
 A scenario must therefore suspend the comparison where that difference shows, or place the event where no pulse or echo is affected.
 
@@ -317,8 +318,10 @@ The exponent above ``EXP_LIMIT``, the signed timestamp difference and the hop ta
      - the later window starts after the earlier one ends, and its rotation still counts from its nominal start
    * - Taps and exponent before the first pulse
      - unity taps (``h_0 = 16384``) and exponent 0
-   * - Taps and exponent after a reset of ``sys_clk`` (a ``reset`` event of that domain or a ``clock_loss``)
-     - unity taps and exponent 0 from the event's sample until the next pulse switches them, as the equalizer's reset leaves them
+   * - Taps and exponent after a reference loss or a ``mon_clk`` reset, which reset ``sys_clk`` and ``adc_clk`` together
+     - unity taps and exponent 0 from the event's sample until the next pulse switches them (``Timeline.equalizer_resets``)
+   * - Taps and exponent after any other reset or clock loss
+     - unchanged, because the image takes back the taps of the last pulse when the stream resumes
    * - Bank of a pulse
      - the live bank when the sample ``le + 33`` that carries its hop event is taken
    * - Pulse still open at the end of the stream

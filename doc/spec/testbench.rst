@@ -224,6 +224,8 @@ A protocol action runs at its sample of the stream and checks the answers itself
      - a bad FCS, a bad IPv4 header checksum, a wrong magic and another MAC address get no answer, a request without operations and one with operation code 7 are ERROR without moving the sequence number, ``RX_DROPPED`` rises by 2 or more
    * - ``domain_in_reset``
      - ``sys_clk`` held in reset for 20 us: a read of ``PULSES`` is ERROR, COMMIT is not done, reads are OK again after the replay
+   * - ``eth_reset_first_frame``
+     - an ``ID`` read cut 300 ns into its frame by an ``eth_rx_clk`` reset of 100 ns gets no answer within 10 us, and its repeat is OK; then a second reset, and an ``ID`` read whose preamble is on the pins for the first ``eth_rx_clk`` edge after it, which must be answered OK, or dropped, counted in ``RX_DROPPED`` and answered OK when repeated
    * - ``read_identity``, ``commit_accepted``
      - ``ID`` reads ``0x4452`` in bits 31:16; COMMIT is done within 100 requests
 
@@ -241,8 +243,8 @@ The bench cannot place a reset on one internal cycle from the pins, so each acti
      - Action
      - Checked afterwards
    * - ``reg_reset_mirrored_write``
-     - six writes of ``TX_OFFSET_I``, each followed by a ``reg_clk`` reset 600 to 1,350 ns after the request leaves the PC
-     - ``TX_OFFSET_I`` reads the last value, and the output carries it (model write at the action's sample)
+     - eight rounds, each a write of ``TX_OFFSET_I`` and a ``reg_clk`` reset of 200 ns that starts ``2 k`` ``reg_clk`` cycles (0 to 14) after the ``sys_clk`` mirror fetches the stored word in round ``k``; the answer, which the reset cuts off, is awaited 5 us at most, and the session is opened again 2 us later
+     - after every round ``TX_OFFSET_I`` reads the value written and the ``sys_clk`` copy holds it, at least one reset caught the copy before it changed, and the output carries the last value (model write at the action's sample)
    * - ``reg_reset_while_draining``, ``reg_reset_after_live_bank``, ``repeated_drain_report``
      - four ``HT_SWAP`` requests, each followed by a ``reg_clk`` reset (3 to 9 us, 0.7 to 1.0 us and 0.9 to 1.1 us after the request), between two equal banks
      - a later ``HT_SWAP`` is done, ``HT_LIVE`` follows the count of ``HT_SWAPS``, the output is unchanged
@@ -270,7 +272,7 @@ The repeated return word of the SRAM model's counterexample cannot be produced f
 Cases
 -----
 
-The last column gives the result of the last run of the CI set, on the RTL and model of commit d154824: 14 cases passed and 15 failed.
+The last column gives the result of the last run of the CI set (31 cases), on the RTL, model and bench of commit 07b8b9d, built with ``make tbtop-binaries TBTOP_JOBS=4`` and run with ``python3 tb/top/run_top.py --set ci --jobs 3``: 30 cases passed and ``short_sys_reset`` failed.
 An earlier run of the CI set with ``--coverage-line`` (before the target's unit vector changed) passed 20 cases and covered 5,818 of the 6,175 lines of ``rtl/`` (94.2 %), with ``regs_file.v`` (49.7 %), ``target_cordic.v`` (34.5 %) and ``trigger.v`` (63.6 %) the least covered.
 The full set has not been run.
 Where a case fails, the ``STATUS`` lines of its log name the state of the image.
@@ -297,11 +299,11 @@ Where a case fails, the ``STATUS`` lines of its log name the state of the image.
    * - ``reset_adc``
      - CI
      - pulses every 6.5 us, targets at 1.5 and 10 us, ``adc_clk`` reset for 300 ns at sample 5000, each clock divider on a random start edge; silent or exact output for 120 us, exact afterwards, reads of the block refused and then accepted
-     - fail: silent to the end, supervisor in FILL, 17 late reads on each target
+     - pass
    * - ``reset_sys``
      - CI
      - as above, ``sys_clk`` reset, 100 us
-     - fail: 6 samples during the recovery are neither silent nor exact (``fa3 11e`` for ``fa2 120``)
+     - pass
    * - ``reset_sram``
      - CI
      - as above, ``sram_clk`` reset, 40 us, random old data
@@ -310,14 +312,18 @@ Where a case fails, the ``STATUS`` lines of its log name the state of the image.
      - CI
      - as above, ``reg_clk`` reset with a request queued across it; no effect on the output, NO_SESSION, a new session
      - pass
-   * - ``reset_eth``, ``reset_mon``
+   * - ``reset_mon``
+     - CI
+     - as above, ``mon_clk``, 200 us; the quiet range starts two samples before the reset, because the reset stops the DAC edge clock at once and cuts the word leaving the pins
+     - pass
+   * - ``reset_eth``
      - full
-     - as above, ``eth_rx_clk`` and ``mon_clk``
+     - as above, ``eth_rx_clk``
      - not run
    * - ``clock_loss``
      - CI
      - bank 1 swapped in, the reference and both converter clocks stopped for 2 us at sample 6000 with the status pins low; mutes within 1 us, silent or exact output for 200 us, then exact with the swapped bank
-     - fail: muted within 70 ns, but 33 samples of the recovery are neither silent nor exact
+     - pass
    * - ``adc_clock_loss``
      - full
      - the ADC data clock alone stopped inside a 15 us pulse; as above, and a commit after the recovery is done
@@ -325,7 +331,7 @@ Where a case fails, the ``STATUS`` lines of its log name the state of the image.
    * - ``drift``
      - CI
      - ``phy_clk125`` at +100 ppm drifting by -20 ppm/ms, the PC at -100 ppm, the ADC launch drifting by 5 ps/us, reads during the stream
-     - fail: with ``CAP_PHASE`` down from 12 to 1 and no slip, a pulse the model has not is detected near sample 19825 and echoed
+     - pass
    * - ``pc_restart``, ``second_client``, ``lost_response``, ``retry_after_reg_reset``, ``pending_commit``
      - CI
      - a pulse train, one target, the protocol action at sample 1000 (1300 for ``pending_commit``, inside a 15 us echo); the action's outcome and an unchanged output
@@ -334,10 +340,14 @@ Where a case fails, the ``STATUS`` lines of its log name the state of the image.
      - full
      - as above
      - not run
+   * - ``eth_reset_first_frame``
+     - CI
+     - as above, with the action at sample 1000
+     - pass, the request in the first cycle was answered
    * - ``reg_reset_mirrored_write``
      - CI
      - as in the table above
-     - fail: the output lacks the last ``TX_OFFSET_I`` that ``reg_clk`` holds
+     - pass, the resets 0 to 8 cycles after the fetch caught the ``sys_clk`` copy before it changed
    * - ``reg_reset_while_draining``, ``reg_reset_after_live_bank``, ``repeated_drain_report``, ``reg_reset_after_take``
      - CI
      - as in the table above
@@ -345,15 +355,15 @@ Where a case fails, the ``STATUS`` lines of its log name the state of the image.
    * - ``commit_in_reset_lag``, ``pending_overtakes_restore``, ``sys_reset_live_bank_in_flight``, ``reg_reset_during_replay``, ``reg_reset_restore_in_flight``, ``reg_reset_restore_held``, ``second_restore``
      - CI
      - as in the table above
-     - fail: silent to the end, supervisor in FILL while the stream keeps jumping (``JUMPS`` about 0x310)
+     - pass
    * - ``short_sys_reset``
      - CI
      - as in the table above
-     - fail: target 0 runs the old gain of 16384 after the recovery instead of the committed 12000
+     - fail: ``T0_GAIN`` written as 12000 reads 16384 after the recovery, and 1,324 samples differ from sample 11000 on (``06d e57`` for ``050 ec9``)
    * - ``sram_reset_reads_in_flight``, ``lost_restart_marker``
      - CI
      - as in the table above
-     - fail: partial echoes after the resets (``T0_LATE`` 5)
+     - pass
    * - ``gain_only_commit``
      - full
      - four targets, two moving, a gain change of target 3 committed in a gap between echoes; the other targets keep their running delays
@@ -392,13 +402,62 @@ They are built into a second simulator, so a change of the design's hierarchy fa
      - forced high to reset one domain through its reset bridge, which then releases the reset on its own clock
    * - ``PROBE_ADC_CLK``, ``PROBE_EV_VALID``, ``PROBE_EV_CODE``, ``PROBE_EV_DATA``
      - the detector's event and the sample that carries it at the crossing input
+   * - ``PROBE_SYS_FETCH``, ``PROBE_REG_CLK``, ``PROBE_TX_OFFSET_I``
+     - the fetch of the ``sys_clk`` register mirror, the clock that times the reset after it, and the ``sys_clk`` copy of ``TX_OFFSET_I``
+   * - ``PROBE_ETH_RST``
+     - the end of an ``eth_rx_clk`` reset, on which the next request is sent
 
 The decision time is taken from the analogue leading edge of the scenario's pulse, placed on the pin time axis of the ADC, to the ``adc_clk`` edge that writes the event into the crossing.
 ``+decision_limit_ns`` moves the 400 ns limit.
 
-The first access after a reset is the sample stream for ``adc_clk``, ``sys_clk`` and ``sram_clk``, which transfers in every cycle.
-For ``reg_clk`` it is a request that waits in the receive path while the reset ends.
-Reads of the block of the reset domain follow every 2 us and must be ERROR until the replay ends and OK afterwards.
+Access after a reset
+--------------------
+
+Every domain is reset alone in mid-traffic by a top-level case, and every domain but ``mon_clk`` gets an access in the first cycle after its reset ends, in that case or in a unit testbench.
+In the cases of ``adc_clk``, ``sys_clk``, ``sram_clk`` and ``mon_clk`` the PC also reads a register of the reset domain every 2 us from the reset on (``DET_PULSES``, ``PULSES``, ``SRAM_WRITES`` or ``SUP_STATE``), and each read must be ERROR until the replay ends and OK afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Access in the first cycle after the reset
+     - Where
+   * - ``adc_clk``
+     - the sample stream, which transfers in every cycle
+     - ``reset_adc``
+   * - ``adc_clk``
+     - the ADC test pattern and ``align_req``, with no sample valid before the alignment succeeds
+     - ``tb/capture``, ``latency`` variants
+   * - ``sys_clk``
+     - the sample stream, and an ``EV_PULSE`` or a stamped word at the ``hold_off`` input
+     - ``reset_sys``, ``tb/eqhist/run_eqchain.py``
+   * - ``sys_clk`` and ``reg_clk``
+     - a snapshot read, answered ERROR after a ``sys_clk`` reset and BUSY or with its own word after a ``reg_clk`` reset
+     - ``tb/snapshot``
+   * - ``sram_clk``
+     - the sample stream
+     - ``reset_sram``
+   * - ``reg_clk``
+     - a request that waits in the receive path while the reset ends
+     - ``reset_reg``
+   * - ``reg_clk``
+     - a read and a write frame with ``cmd_mdio_go`` in the first cycle, after a reset in the preamble
+     - ``tb/mdio``
+   * - ``eth_rx_clk``
+     - a request whose preamble is on the pins for the first edge
+     - ``eth_reset_first_frame``
+   * - ``mon_clk``
+     - none; the ``SUP_STATE`` reads fall on any cycle
+     - ``reset_mon``
+
+MDIO testbench
+--------------
+
+``tb/mdio/run.sh`` runs ``mdio_master`` against a PHY model (``tb/mdio/mdio_phy.v``) in Icarus, with the PHY's output delay at 0 ns, at 300 ns and drawn for every bit.
+It checks every frame on the line, read data and the no-answer flag, writes landing in the PHY, the MDC half period as set and never above 2.5 MHz, ``phy_mdio`` stable around every rising MDC edge, no two drivers on the line, and ``mdio_busy``, the frame counter and the idle outputs around each frame.
+A ``reg_rst`` in the preamble and in the data of a write must end the frame at once with MDC low and the line released.
+``tb/mdio/run.sh faults`` plants ten faults in copies of ``mdio_master.v`` and passes only if each is caught.
+The top-level bench does not model the PHY's management registers.
 
 Four-state run
 --------------
@@ -414,4 +473,4 @@ Not checked
 * The register path delays a timed write by some microseconds against the model, so a scenario places its writes where no echo depends on the difference, or masks the samples.
 * The recovery times after a reset or a clock loss are not known to the model. The scenarios mask a generous range and require silent or exact output inside it.
 * The wrap of the 24-bit leading edge in the pulse history (167.8 ms) is not simulated.
-* The analogue behaviour of the converters, jitter and the PHY's MDIO registers are not modelled.
+* The analogue behaviour of the converters and jitter are not modelled, and the PHY's management registers only in ``tb/mdio``.

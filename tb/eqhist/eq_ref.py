@@ -31,6 +31,7 @@ STORE_LATENCY = 2
 CHAIN_LATENCY = HOLD_OFF + EQ_LATENCY + STORE_LATENCY
 SWITCH_AFTER = HOLD_OFF - EV_PULSE_AT - GUARD
 ROW_DEADLINE = SWITCH_AFTER - 1
+RESTORE_GAP = EV_PULSE_AT + GUARD
 
 
 def signed(value, bits):
@@ -61,8 +62,108 @@ def store(y, exponent):
     return sat(round_shift(y << exponent, 5), 12)
 
 
-def chain(stim, rows, acks):
-    """stim: list of dicts rst, bank_valid, bank, valid, ts, word. Returns per-cycle outputs."""
+def is_gap(line):
+    return not line["valid"] or (line["word"] >> 36) & 3 == 3
+
+
+def tap_switches(stim, rows):
+    """Row requests, tap switches and late flags of hold_off, cycle by cycle.
+
+    An EV_PULSE word, or the first word of code 0 or 2 with the stamp flag (bit 49)
+    after at least RESTORE_GAP gap words, asks for the row {live_bank, hop} while
+    the live bank is loaded. The switch shows SWITCH_AFTER cycles after the word
+    if the row has been acknowledged by then. A pulse without its row is flagged
+    late, a restore is not. An event that meets a request still waiting for its
+    acknowledge makes that acknowledge stale, and the request stays up for the
+    new address. A reset counts as a long gap.
+    The bench's port reads the address of the first cycle of a request and
+    answers after the delay in the stimulus line of that cycle.
+    """
+    n = len(stim)
+    load = [None] * n
+    late = [False] * n
+    req_seen = [False] * n
+
+    # hold_off
+    req = stale = False
+    address = 0
+    pending = None
+    gap = RESTORE_GAP
+    # bench port
+    ack = False
+    data = 0
+    serving = False
+    wait_left = 0
+    served = 0
+
+    for c in range(n):
+        s = stim[c]
+        if s["rst"]:
+            req = stale = False
+            pending = None
+            gap = RESTORE_GAP
+            load[c] = None
+            late[c] = False
+        req_seen[c] = req
+
+        # port, at the edge that ends cycle c
+        next_ack = False
+        next_data = data
+        if s["rst"]:
+            serving = False
+        elif req and not ack:
+            if not serving and s["delay"] == 0:
+                next_ack = True
+                next_data = rows[address]
+            elif not serving:
+                serving = True
+                wait_left = s["delay"] - 1
+                served = address
+            elif wait_left == 0:
+                serving = False
+                next_ack = True
+                next_data = rows[served]
+            else:
+                wait_left -= 1
+
+        if not s["rst"] and c + 1 < n:
+            code = (s["word"] >> 36) & 3
+            stamped = (s["word"] >> 49) & 1
+            pulse = s["valid"] and code == 1
+            restore = s["valid"] and code in (0, 2) and stamped and gap >= RESTORE_GAP
+            next_gap = min(gap + 1, RESTORE_GAP) if is_gap(s) else 0
+
+            next_req, next_stale, next_address, next_pending = req, stale, address, pending
+            acked = req and ack and not stale
+            if req and ack:
+                if stale:
+                    next_stale = False
+                else:
+                    next_req = False
+                    if pending is not None:
+                        next_pending = dict(pending, row=data)
+            if pending is not None and c + 1 == pending["switch"]:
+                row = data if acked else pending["row"]
+                if row is not None:
+                    load[c + 1] = (row_taps(row), pending["exp"])
+                else:
+                    late[c + 1] = not pending["restore"]
+                next_pending = None
+            if (pulse or restore) and s["bank_valid"]:
+                next_req = True
+                next_address = (s["bank"] << 8) | ((s["word"] >> 38) & 0xFF)
+                next_pending = {"switch": c + SWITCH_AFTER, "exp": (s["word"] >> 46) & 7,
+                                "restore": bool(restore), "row": None}
+                if req and not ack:
+                    next_stale = True
+            req, stale, address, pending, gap = next_req, next_stale, next_address, next_pending, next_gap
+
+        ack, data = next_ack, next_data
+    return load, late, req_seen
+
+
+def chain(stim, rows):
+    """stim: list of dicts rst, bank_valid, bank, valid, ts, word, delay. Returns per-cycle outputs."""
     n = len(stim)
     rst = [s["rst"] for s in stim]
 
@@ -77,24 +178,7 @@ def chain(stim, rows, acks):
         ho_word[c] = stim[src]["word"]
         ho_ts[c] = stim[src]["ts"]
 
-    load = [None] * n
-    late = [False] * n
-    request = 0
-    for e in range(n):
-        s = stim[e]
-        if rst[e] or not s["valid"] or (s["word"] >> 36) & 3 != 1 or not s["bank_valid"]:
-            continue
-        address = (s["bank"] << 8) | ((s["word"] >> 38) & 0xFF)
-        delay = acks[request]
-        request += 1
-        ack_cycle = e + 2 + delay
-        switch = e + SWITCH_AFTER
-        if switch >= n or any(rst[e + 1:switch + 1]):
-            continue
-        if ack_cycle <= e + ROW_DEADLINE:
-            load[switch] = (row_taps(rows[address]), (s["word"] >> 46) & 7)
-        else:
-            late[switch] = True
+    load, late, req_seen = tap_switches(stim, rows)
 
     # taps and exponent in force from each edge
     taps = UNITY
@@ -128,7 +212,7 @@ def chain(stim, rows, acks):
     # registered outputs as the RTL shows them
     result = []
     for c in range(n):
-        line = {"late": late[c], "load": load[c] is not None}
+        line = {"late": late[c], "load": load[c] is not None, "req": req_seen[c]}
         src = c - EQ_LATENCY - STORE_LATENCY
         if src >= 0 and out[src]["valid"] and not any(rst[src:c + 1]):
             code = (out[src]["word"] >> 36) & 3

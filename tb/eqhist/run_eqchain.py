@@ -6,6 +6,8 @@ Usage: python3 tb/eqhist/run_eqchain.py [--seed N] [--cycles N] [--keep DIR] [--
 Pulses of changing hops, 8 samples apart, run through the RTL (Icarus) and
 through tb/eqhist/eq_ref.py, with bank changes, a late hop row, stream breaks,
 a sys_clk reset in mid-pulse and a pulse event in the first cycle after it.
+The last RESTORE_SPAN cycles hold the gaps after which hold_off takes back
+the taps of the last pulse from the stamp of the next word, or must not.
 The equalizer arithmetic of the reference is also compared with the project's
 bit-exact model (model/drfm_model.py) unless --no-model is given.
 """
@@ -36,41 +38,57 @@ def build(work, rtl):
     return ["vvp", "-n", str(work / "tb_eqchain.vvp")]
 
 
+RESTORE_SPAN = 2600
+
+
+def put_sample(line, i, q):
+    line["word"] = (line["word"] & ~((1 << 36) - 1)) | ((i & 0x3FFFF) | ((q & 0x3FFFF) << 18))
+
+
+def put_event(line, code, data):
+    line["word"] = (line["word"] & ((1 << 36) - 1)) | (code << 36) | (data << 38)
+
+
+def pulse_data(rng, hop, exponent):
+    return hop | (exponent << 8) | (rng.randrange(4096) << 11) | (rng.randrange(65536) << 23)
+
+
 def scenario(rng, cycles):
+    if cycles < RESTORE_SPAN + 3000:
+        raise SystemExit(f"FAIL: --cycles must be at least {RESTORE_SPAN + 3000}")
     ts0 = (1 << 24) - 3 * 400
     stim = []
     for c in range(cycles):
-        stim.append({"rst": 0, "bank_valid": 1, "bank": 0, "valid": 1, "ts": ts0 + c, "word": 0})
-
-    def put_sample(c, i, q):
-        stim[c]["word"] = (stim[c]["word"] & ~((1 << 36) - 1)) | ((i & 0x3FFFF) | ((q & 0x3FFFF) << 18))
-
-    def put_event(c, code, data):
-        stim[c]["word"] = (stim[c]["word"] & ((1 << 36) - 1)) | (code << 36) | (data << 38)
+        stim.append({"rst": 0, "bank_valid": 1, "bank": 0, "valid": 1, "ts": ts0 + c, "word": 0,
+                     "delay": rng.randrange(3)})
 
     # noise everywhere, full-scale stretches to reach the saturation of y and st
     for c in range(cycles):
         if (c // 700) % 3 == 2:
-            put_sample(c, rng.randint(-131072, 131071), rng.randint(-131072, 131071))
+            put_sample(stim[c], rng.randint(-131072, 131071), rng.randint(-131072, 131071))
         else:
-            put_sample(c, rng.randint(-3000, 3000), rng.randint(-3000, 3000))
+            put_sample(stim[c], rng.randint(-3000, 3000), rng.randint(-3000, 3000))
 
     # back-to-back pulses of changing hops, 8 samples apart
+    train_end = cycles - RESTORE_SPAN
     pulses = []
     le = 120
     hop = rng.randrange(256)
-    while le + 200 < cycles:
+    while le + 200 < train_end:
         width = rng.choice([27, 28, 31, 40, 64, 120])
         hop = (hop + rng.randrange(1, 256)) % 256
         amplitude = rng.choice([200, 2000, 30000, 120000])
         for n in range(le, le + width):
-            put_sample(n, rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
+            put_sample(stim[n], rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
         exponent = rng.randrange(8)
-        data = hop | (exponent << 8) | (rng.randrange(4096) << 11) | (rng.randrange(65536) << 23)
         pulses.append((le, width, hop, exponent))
-        put_event(le + 33, 1, data)
-        put_event(le + width + 7, 2, rng.randrange(2) << 39)
+        put_event(stim[le + 33], 1, pulse_data(rng, hop, exponent))
+        put_event(stim[le + width + 7], 2, rng.randrange(2) << 39)
         le = le + width + 8
+
+    # rows acknowledged in the last allowed cycle and one cycle too late
+    stim[pulses[3][0] + 34]["delay"] = eq_ref.ROW_DEADLINE - 2
+    stim[pulses[5][0] + 34]["delay"] = eq_ref.ROW_DEADLINE - 1
 
     # live bank changes, some in the cycle of an event
     bank = 0
@@ -91,13 +109,149 @@ def scenario(rng, cycles):
     reset_at = pulses[len(pulses) // 2][0] + 20
     for c in range(reset_at, reset_at + 4):
         stim[c]["rst"] = 1
-    put_event(reset_at + 4, 1, rng.randrange(256) | (5 << 8))
+    put_event(stim[reset_at + 4], 1, rng.randrange(256) | (5 << 8))
     next_event = next(c for c in range(reset_at + 5, cycles) if (stim[c]["word"] >> 36) & 3 == 1)
     for c in range(reset_at + 5, next_event + 5):
         stim[c]["bank_valid"] = 0
     for c in range(0, 40):
         stim[c]["rst"] = 1
-    return stim, pulses
+
+    hidden = {}
+    stamps = {}
+    cases = restore_cases(stim, rng, train_end, hidden, stamps)
+    stamp(stim, hidden, stamps)
+    return stim, pulses, cases
+
+
+def restore_cases(stim, rng, start, hidden, stamps):
+    """Gaps in the stream and the word after each, with the switch expected of it.
+
+    hidden maps a cycle inside a gap to a pulse that the detector found there,
+    or to an adc_clk reset; stamps overrides the stamp of single words.
+    Returns (name, resumed cycle, switch cycle, expected row address and exponent or None).
+    """
+    cases = []
+    hops = rng.sample(range(256), 40)
+
+    def gap(first, length, kind):
+        for c in range(first, first + length):
+            if kind == "invalid" or (kind == "mixed" and c < first + length // 2):
+                stim[c]["valid"] = 0
+                stim[c]["word"] = rng.getrandbits(78)
+            else:
+                stim[c]["word"] = 3 << 36
+
+    def case(index, length, kind="invalid", missed=True):
+        base = start + 50 + 250 * index
+        shown, missed_hop = hops.pop(), hops.pop()
+        shown_exp = rng.randrange(8)
+        missed_exp = (shown_exp + rng.randrange(1, 8)) % 8
+        put_event(stim[base + 33], 1, pulse_data(rng, shown, shown_exp))
+        put_event(stim[base + 47], 2, 0)
+        first = base + 100
+        gap(first, length, kind)
+        if missed:
+            hidden[first + 5] = ("pulse", missed_hop, missed_exp)
+        resumed = first + length
+        return resumed, missed_hop, missed_exp
+
+    def address(c, hop):
+        return (stim[c]["bank"] << 8) | hop
+
+    switch = eq_ref.SWITCH_AFTER
+
+    # the shortest gap that restores, and one word less
+    r, hop, exp = case(0, eq_ref.RESTORE_GAP)
+    stim[r + 1]["delay"] = 0
+    cases.append(("gap of 37, restored", r, r + switch, (address(r, hop), exp)))
+    r, hop, exp = case(1, eq_ref.RESTORE_GAP - 1)
+    cases.append(("gap of 36, not restored", r, r + switch, None))
+
+    # code 3 words count as gap, and a code 2 word restores
+    r, hop, exp = case(2, 40, kind="code3")
+    put_event(stim[r], 2, 1 << 39)
+    stim[r + 1]["delay"] = 2
+    cases.append(("code 3 gap, code 2 word restores", r, r + switch, (address(r, hop), exp)))
+
+    # no pulse since an adc_clk reset: the first word has no stamp, and the
+    # stamped second word is not the first after the gap
+    r, hop, exp = case(3, 50, kind="mixed", missed=False)
+    hidden[r - 30] = ("adc_reset",)
+    stamps[r + 1] = (1 << 11) | (exp << 8) | hop
+    cases.append(("unstamped first word", r, r + switch, None))
+    cases.append(("stamped second word", r + 1, r + 1 + switch, None))
+
+    # a late row leaves the taps and raises no late flag
+    r, hop, exp = case(4, eq_ref.RESTORE_GAP)
+    stim[r + 1]["delay"] = eq_ref.ROW_DEADLINE - 1
+    cases.append(("restore with a late row", r, r + switch, None))
+
+    # EV_PULSE one cycle after the restore word, and two cycles after it with the
+    # restore's row still on its way: the restore's acknowledge is stale
+    r, hop, exp = case(5, 40)
+    pulse_hop, pulse_exp = hops.pop(), rng.randrange(8)
+    put_event(stim[r + 1], 1, pulse_data(rng, pulse_hop, pulse_exp))
+    stim[r + 1]["delay"] = 0
+    stim[r + 3]["delay"] = 1
+    cases.append(("stale acknowledge, restore replaced", r, r + switch, None))
+    cases.append(("stale acknowledge, pulse row taken", r + 1, r + 1 + switch,
+                  (address(r + 1, pulse_hop), pulse_exp)))
+
+    r, hop, exp = case(6, 40)
+    pulse_hop, pulse_exp = hops.pop(), rng.randrange(8)
+    put_event(stim[r + 2], 1, pulse_data(rng, pulse_hop, pulse_exp))
+    stim[r + 1]["delay"] = 2
+    stim[r + 5]["delay"] = 0
+    cases.append(("stale acknowledge after a wait, pulse row taken", r + 2, r + 2 + switch,
+                  (address(r + 2, pulse_hop), pulse_exp)))
+
+    # live bank not loaded at the first word
+    r, hop, exp = case(7, eq_ref.RESTORE_GAP)
+    stim[r]["bank_valid"] = 0
+    cases.append(("live bank not loaded", r, r + switch, None))
+    cases.append(("live bank loaded at the second word", r + 1, r + 1 + switch, None))
+
+    # a sys_clk reset counts as a long gap
+    base = start + 50 + 250 * 8
+    shown, missed_hop = hops.pop(), hops.pop()
+    put_event(stim[base + 33], 1, pulse_data(rng, shown, 2))
+    r = base + 120
+    for c in range(r - 4, r):
+        stim[c]["rst"] = 1
+    hidden[r - 2] = ("pulse", missed_hop, 6)
+    stim[r + 1]["delay"] = 1
+    cases.append(("first word after a sys_clk reset", r, r + switch, (address(r, missed_hop), 6)))
+
+    # EV_PULSE in the cycle of the restore's acknowledge: that row is taken, then replaced
+    r, hop, exp = case(9, 40)
+    pulse_hop, pulse_exp = hops.pop(), rng.randrange(8)
+    put_event(stim[r + 2], 1, pulse_data(rng, pulse_hop, pulse_exp))
+    stim[r + 1]["delay"] = 0
+    stim[r + 3]["delay"] = 2
+    cases.append(("pulse with the restore's acknowledge, restore replaced", r, r + switch, None))
+    cases.append(("pulse with the restore's acknowledge, pulse row taken", r + 2, r + 2 + switch,
+                  (address(r + 2, pulse_hop), pulse_exp)))
+    return cases
+
+
+def stamp(stim, hidden, stamps):
+    """Write the last pulse's hop, exponent and flag into every word of code 0 and 2, as the crossing does."""
+    last = 0
+    for c, line in enumerate(stim):
+        event = hidden.get(c)
+        if event and event[0] == "pulse":
+            last = (1 << 11) | (event[2] << 8) | event[1]
+        elif event:
+            last = 0
+        if not line["valid"]:
+            continue
+        code = (line["word"] >> 36) & 3
+        data = line["word"] >> 38
+        if code == 1:
+            last = (1 << 11) | (data & 0x7FF)
+        elif code != 3:
+            kept = data & (3 << 38) if code == 2 else 0
+            put_event(line, code, kept | stamps.get(c, last))
 
 
 def write_hex(path, values, digits):
@@ -108,7 +262,7 @@ def write_hex(path, values, digits):
 
 def run(args):
     rng = random.Random(args.seed)
-    stim, pulses = scenario(rng, args.cycles)
+    stim, pulses, cases = scenario(rng, args.cycles)
     rows = []
     for address in range(512):
         row = 0
@@ -125,11 +279,6 @@ def run(args):
             row |= ((tap_i & 0xFFFF) | ((tap_q & 0xFFFF) << 16)) << (32 * k)
         row |= rng.getrandbits(128) << 384
         rows.append(row)
-    events = sum(1 for s in stim if s["valid"] and (s["word"] >> 36) & 3 == 1)
-    acks = [rng.randrange(3) for _ in range(events)]
-    acks[3] = eq_ref.ROW_DEADLINE - 2
-    acks[5] = eq_ref.ROW_DEADLINE - 1
-
     targets = []
     for c in range(args.cycles):
         if c % 500 < 20:
@@ -142,9 +291,9 @@ def run(args):
     work.mkdir(parents=True, exist_ok=True)
     lines = []
     for s in stim:
-        lines.append((s["rst"] << 129) | (s["bank_valid"] << 128) | (s["bank"] << 127) | (s["valid"] << 126)
-                     | (s["ts"] << 78) | s["word"])
-    write_hex(work / "stim.hex", lines, 33)
+        lines.append((s["delay"] << 130) | (s["rst"] << 129) | (s["bank_valid"] << 128) | (s["bank"] << 127)
+                     | (s["valid"] << 126) | (s["ts"] << 78) | s["word"])
+    write_hex(work / "stim.hex", lines, 34)
     packed = []
     for channels in targets:
         value = 0
@@ -154,7 +303,6 @@ def run(args):
         packed.append(value)
     write_hex(work / "targets.hex", packed, 72)
     write_hex(work / "rows.hex", rows, 128)
-    write_hex(work / "acks.hex", acks, 2)
 
     exe = build(work, pathlib.Path(args.rtl))
     result = subprocess.run(exe + [f"+dir={work}", f"+cycles={args.cycles}"], capture_output=True, text=True,
@@ -181,7 +329,7 @@ def run(args):
     if len(rtl) != args.cycles:
         raise SystemExit(f"FAIL: {len(rtl)} output lines for {args.cycles} cycles")
 
-    expect, inside = eq_ref.chain(stim, rows, acks)
+    expect, inside = eq_ref.chain(stim, rows)
     sums = eq_ref.summer(targets, [s["rst"] for s in stim])
 
     passed = failed = 0
@@ -199,7 +347,7 @@ def run(args):
 
     counts = {"samples": 0, "loads": 0, "late": 0, "saturated_st": 0}
     for c in range(args.cycles):
-        _, st_valid, st_ts, st_sample, code, data, late, load, _, sum_i, sum_q = rtl[c]
+        _, st_valid, st_ts, st_sample, code, data, late, load, request, sum_i, sum_q = rtl[c]
         e = expect[c]
         check(st_valid == e["st_valid"], f"cycle {c} st_valid {st_valid} expected {e['st_valid']}")
         if e["st_code"] is not None:
@@ -215,10 +363,23 @@ def run(args):
             check(data == e["st_data"], f"cycle {c} event data {data:x} expected {e['st_data']:x}")
         check(bool(late) == e["late"], f"cycle {c} row late {late} expected {e['late']}")
         check(bool(load) == e["load"], f"cycle {c} tap load {load} expected {e['load']}")
+        check(bool(request) == e["req"], f"cycle {c} row request {request} expected {e['req']}")
         counts["loads"] += e["load"]
         counts["late"] += e["late"]
         check((eq_ref.signed(sum_i, 18), eq_ref.signed(sum_q, 18)) == sums[c],
               f"cycle {c} sum {(eq_ref.signed(sum_i, 18), eq_ref.signed(sum_q, 18))} expected {sums[c]}")
+
+    # each gap case switches, or not, as the documents give it; the compare above holds the RTL to the same
+    for name, resumed, switch, row in cases:
+        e = expect[switch]
+        if row is None:
+            check(not e["load"] and not e["late"], f"case '{name}': switch or late flag at cycle {switch}")
+            continue
+        address, exponent = row
+        taps = eq_ref.row_taps(rows[address])
+        check(e["load"] and not e["late"] and inside[switch]["taps"] == taps and inside[switch]["exp"] == exponent,
+              f"case '{name}': row {address} and exponent {exponent} not switched at cycle {switch}")
+        check(inside[switch - 1]["taps"] != taps, f"case '{name}': the row equals the taps already in force")
 
     # the latency of the chain, seen on the timestamps
     for c in range(eq_ref.CHAIN_LATENCY, args.cycles):
@@ -232,7 +393,8 @@ def run(args):
 
     unloaded = sum(1 for s in stim if not s["rst"] and s["valid"] and (s["word"] >> 36) & 3 == 1 and not s["bank_valid"])
     print(f"pulses {len(pulses)}, stored samples {counts['samples']} ({counts['saturated_st']} saturated), "
-          f"tap switches {counts['loads']}, late rows {counts['late']}, events before the bank was loaded {unloaded}")
+          f"tap switches {counts['loads']}, late rows {counts['late']}, events before the bank was loaded {unloaded}, "
+          f"gap cases {len(cases)}")
     if counts["late"] != 1 or counts["loads"] < len(pulses) // 2 or unloaded == 0:
         failed += 1
         print("mismatch: scenario did not reach its cases")
@@ -281,7 +443,7 @@ def compare_model(inside):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--cycles", type=int, default=6000)
+    parser.add_argument("--cycles", type=int, default=9000)
     parser.add_argument("--keep")
     parser.add_argument("--no-model", action="store_true")
     parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the RTL under test")

@@ -7,16 +7,16 @@ module tb_eqchain;
     always #5 sys_clk = ~sys_clk;
 
     // stimulus, one line a cycle
-    // {rst, live_bank_valid, live_bank, xs_valid, xs_ts[47:0], xs_word[77:0]}
-    reg [129:0] stim [0:65535];
+    // {row_delay[3:0], rst, live_bank_valid, live_bank, xs_valid, xs_ts[47:0], xs_word[77:0]}
+    reg [133:0] stim [0:65535];
     reg [287:0] targets [0:65535];
     reg [511:0] rows [0:511];
-    reg [7:0]   ack_delay [0:4095];
     integer     cycles;
     integer     out;
     reg [1023:0] dir;
 
     reg          sys_rst = 1'b1;
+    reg  [3:0]   row_delay = 4'd0;
     reg          live_bank = 1'b0;
     reg          live_bank_valid = 1'b0;
     reg          xs_valid = 1'b0;
@@ -84,28 +84,29 @@ module tb_eqchain;
         .sum_i(sum_i), .sum_q(sum_q)
     );
 
-    // hop table port, acknowledged after the delay listed for each request
-    integer request = 0;
-    integer wait_left = 0;
-    reg     serving = 1'b0;
+    // hop table port, acknowledged row_delay + 1 cycles after the first cycle of
+    // a request with the row of the address in that cycle, as a port that takes
+    // the address with its grant would answer, so a stale acknowledge carries the old row
+    integer   wait_left = 0;
+    reg       serving = 1'b0;
+    reg [8:0] served_addr = 9'd0;
 
     always @(posedge sys_clk) begin
         ht_rd_ack <= 1'b0;
         if (sys_rst) begin
             serving <= 1'b0;
         end else if (ht_rd_req && !ht_rd_ack) begin
-            if (!serving && ack_delay[request] == 8'd0) begin
-                request    <= request + 1;
+            if (!serving && row_delay == 4'd0) begin
                 ht_rd_ack  <= 1'b1;
                 ht_rd_data <= rows[ht_rd_addr];
             end else if (!serving) begin
-                request   <= request + 1;
-                serving   <= 1'b1;
-                wait_left <= ack_delay[request] - 1;
+                serving     <= 1'b1;
+                wait_left   <= row_delay - 1;
+                served_addr <= ht_rd_addr;
             end else if (wait_left == 0) begin
                 serving    <= 1'b0;
                 ht_rd_ack  <= 1'b1;
-                ht_rd_data <= rows[ht_rd_addr];
+                ht_rd_data <= rows[served_addr];
             end else begin
                 wait_left <= wait_left - 1;
             end
@@ -125,13 +126,12 @@ module tb_eqchain;
         $readmemh({dir, "/stim.hex"}, stim);
         $readmemh({dir, "/targets.hex"}, targets);
         $readmemh({dir, "/rows.hex"}, rows);
-        $readmemh({dir, "/acks.hex"}, ack_delay);
         out = $fopen({dir, "/rtl_out.txt"}, "w");
 
         for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
             @(posedge sys_clk);
             #1;
-            {sys_rst, live_bank_valid, live_bank, xs_valid, xs_ts, xs_word} = stim[cycle];
+            {row_delay, sys_rst, live_bank_valid, live_bank, xs_valid, xs_ts, xs_word} = stim[cycle];
             {tgt_out_q, tgt_out_i} = targets[cycle];
             #1;
             $fwrite(out, "%0d %h %h %h %h %h %h %h %h %h %h\n", cycle, st_valid, st_ts, st_sample,
