@@ -171,6 +171,7 @@ Events
      - 0
 
 No event is presented on an invalid sample, so ``ev_code`` is 0 whenever ``rx_valid`` is low.
+The table gives ``ev_data`` as the detector drives it; ``sample_crossing`` then adds the last pulse's hop, exponent and a valid flag to every code 0 and code 2 word (:doc:`datapath`).
 
 Stream breaks and resets
 ------------------------
@@ -276,7 +277,7 @@ A LUT figure counts two LUTs for every carry cell.
      - 2
      - 1
 
-``tb/detect/timing.sh`` places and routes both modules out of context (``nextpnr-ecp5 --85k --package CABGA381 --out-of-context``) at 133 MHz, with registers on every port in ``tb/detect/detect_timing_top.v`` in place of ``adc_capture``, the register mirror and ``sample_crossing``.
+``make ooc UNIT=pulse_detect`` (or ``tb/detect/timing.sh``) places and routes both modules out of context through ``scripts/ooc.py`` at 133.3 MHz on grades 8 and 7 and seeds 1 to 4, with registers on every port in ``tb/detect/detect_timing_top.v`` in place of ``adc_capture``, the register mirror and ``sample_crossing``.
 
 .. list-table::
    :header-rows: 1

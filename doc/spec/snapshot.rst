@@ -277,7 +277,7 @@ Each bank output is registered in the fabric first, because the NOREG clock-to-o
 The merge takes two more registers, and the lane is chosen in the last.
 Rows are written whole because the 24-bit lanes do not fall on the 9-bit byte enables of the DP16KD.
 
-``tb/snapshot/ooc.sh`` synthesizes the unit with ``synth_ecp5 -nowidelut``, as the flow does for the whole image, and places and routes it alone with ``nextpnr-ecp5 --out-of-context --85k --package CABGA381`` at 133.3 MHz for ``sys_clk`` and 166.7 MHz for ``reg_clk``, a third above the clocks, on seeds 1 to 4.
+``make ooc UNIT=snapshot`` (or ``tb/snapshot/ooc.sh``, which calls ``scripts/ooc.py``) synthesizes the unit with ``synth_ecp5 -nowidelut``, as the flow does for the whole image, and places and routes it alone with ``nextpnr-ecp5 --out-of-context --85k --package CABGA381`` at 133.3 MHz for ``sys_clk`` and 166.7 MHz for ``reg_clk``, a third above the clocks, on seeds 1 to 4.
 It fails unless the unit has exactly 64 DP16KD, no LUT RAM and no multiplier and every clock meets its target on every seed.
 
 .. list-table::

@@ -71,7 +71,7 @@ The synthesis and test figures come from `make ci` on a clean checkout of commit
 Each item gives its reason; the record or document named holds the detail.
 
 1. **Place and route.** The whole image does not route yet. After the register file moved into block RAM the image fills 63% of the logic cells (77% before), but nine attempts on grade 8 with both placers, both routers, a floorplan of the target channels and placement that is not timing-driven all stopped with 16,500 to 21,000 overused wires that no longer fell (`runs/2026-12-21-pnr-congestion.md`, earlier attempts in `runs/2026-12-21-first-pnr.md`). The overuse lies in the short wires and slice inputs around the target channels' multipliers, above all in the parameter engine and the carrier rotator; the record lists the fixes in order. So no routed timing, hold analysis, crossing bound, four-seed run or bitstream exists, and grade 7 has not been attempted. The placer estimated `sys_clk` at 57 MHz, `reg_clk` at 62 MHz, `sram_clk` at 80 MHz and `adc_clk` at 82 MHz.
-2. **Units below their out-of-context margin** (a third above their clock, `make ooc`; `runs/2026-12-21-ooc.md`). Grade 8: `hop_table` on `sys_clk` (86 to 98 MHz, below the clock itself: combinational round-robin grant into the block RAM address), the target channel (125 to 133 MHz, one seed of four meets 133.3), `sram_delay` on `sram_clk` (126 to 152 MHz against 177.8), `udp_engine` on `reg_clk` (149 to 156 MHz against 166.7), `snapshot` on `reg_clk` (one seed at 160 MHz). Grade 7 also misses on the capture's `adc_clk`, `pulse_history`, the equalizer chain and `regs_file`. `target_regs`, which reached 73 MHz on `reg_clk`, was pipelined after that record and reaches 170 to 193 MHz on grade 8, but 141 to 158 MHz on grade 7 together with `reg_bus`.
+2. **Units below their out-of-context margin** (a third above their clock, `make ooc`; `runs/2026-12-21-ooc.md`). Grade 8: `hop_table` on `sys_clk` (86 to 98 MHz, below the clock itself: combinational round-robin grant into the block RAM address), the target channel (125 to 133 MHz, one seed of four meets 133.3), `sram_delay` on `sram_clk` (126 to 152 MHz against 177.8), `udp_engine` on `reg_clk` (149 to 156 MHz against 166.7), `snapshot` on `reg_clk` (one seed at 160 MHz). Grade 7 also misses on the capture's `adc_clk`, `pulse_history`, the equalizer chain and `regs_file`. After the equalizer restore (`c5825c0`) one seed of four of the equalizer chain misses 133.3 MHz on grade 8 (133.0 MHz), one capture seed stops on a hold violation of -0.09 ns inside the `meas_clk` synchronizer, and the stamp that `sample_crossing` adds to each word puts a gate between the detector's trailing-edge decision and the crossing register, which `doc/spec/detector.rst` asks to be direct; the capture harness drives the events from registers, so that path is not timed. `target_regs`, which reached 73 MHz on `reg_clk`, was pipelined after that record and reaches 170 to 193 MHz on grade 8, but 141 to 158 MHz on grade 7 together with `reg_bus`.
 3. **Estimates exceeded.** 125 multipliers against the plan's 112, because each target channel uses nine (two for the unit vector's Taylor correction). The SRAM controller takes about 3,600 LUT equivalents against 2,500, and the pulse history (2,700) has no line in the estimate; the image as a whole is below the 49,200 estimate.
 4. **Minimum pin-to-pin latency.** The stages add up to 86 samples as measured and 92 with the SRAM path's derived worst case, against the plan's 90, so the 1 us targets keep 8 samples of margin instead of 10 in the worst case.
 5. **Release runs not done on this commit:** the full-length top-level set (`make tb-top-full`, including the 12 ms range-rate run that covers R1 and the 5 ms SRAM reset), line coverage (94.2% on an earlier tree), the netlist smoke test (2,900 of 2,900 samples equal on the tree of `c5825c0`, not repeated since), the four-state Icarus run (12 passed, 0 failed with the MDIO station, not repeated since), `make ooc` on this commit, four seeds and the bitstream. `make model` was last run on `0155749`'s model in a scratch script at 4 threads, where the `resets` configuration took 319 s, above the 240 s that `mk/model_reg.mk` allows on a loaded machine.
