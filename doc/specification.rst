@@ -78,7 +78,8 @@ Hold-off
 --------
 
 The hop event of a pulse is carried by sample ``le + 33``.
-When it reaches the hold-off input, the hop table row is read and the taps are loaded, which takes at most 4 cycles with the equalizer's priority on the table port.
+When it reaches the hold-off input, the row is asked for in the next cycle and comes back two cycles after that, because the equalizer has priority on the table port and the table registers its grant.
+The taps are therefore loaded within 4 cycles.
 The taps must be in force when sample ``le - 4`` (the start of the echo window) enters the equalizer, which is ``HOLD_OFF`` cycles after it entered the hold-off and 37 cycles before the event sample entered it.
 
 .. code-block:: text
@@ -92,6 +93,10 @@ A target with delay ``D`` reads its fine buffer ``D`` samples after the sample w
 The sample must by then have passed the capture, the crossing, the hold-off, the equalizer, the storage scaling and the SRAM path with its write-queue bypass.
 The sum of those stages is the shortest delay that the image can serve, and it must not exceed 90 samples so that the 1 us targets keep 10 samples of margin.
 The stage figures are in :doc:`spec/clocks`, :doc:`spec/equalizer`, :doc:`spec/sram` and :doc:`spec/target`, and their sum is given in the README with the run that measured it.
+Of the fixed latency from the fine-buffer read to the DAC pins, the target channel's own part is ``PIPE`` = 6 cycles.
+
+The echo parameters of the nearest target must also be ready before its window opens.
+The timeline in :doc:`spec/target` allows delays down to 95 samples with all eight targets asking for the same pulse, and down to 88 samples for one target alone.
 
 Fine-buffer slack
 -----------------

@@ -64,6 +64,7 @@ module hop_table (
     reg  [8:0]  a_addr;
     reg  [8:0]  b_addr;
     reg         b_enable;
+    reg  [15:0] b_zero;
 
     genvar j;
     generate
@@ -82,7 +83,9 @@ module hop_table (
                     memory[a_addr] <= hm_wdata;
 
             always @(posedge sys_clk)
-                if (b_enable)
+                if (b_zero[j])
+                    b_data <= 32'd0;
+                else if (b_enable)
                     b_data <= memory[b_addr];
 
             assign ht_rd_data[32*j +: 32] = b_data;
@@ -117,7 +120,7 @@ module hop_table (
     reg         read_sys_ack;
     wire        answer_ready;
     reg         answer_send;
-    reg  [31:0] answer_word;
+    wire [31:0] answer_word;
     wire        answer_valid;
     wire [31:0] answer_data;
     reg         read_wait;
@@ -288,23 +291,41 @@ module hop_table (
     wire [1:0]  event_code = xs_word[37:36];
     wire        old_bank = !ht_live_bank;
 
-    // a bank is free when no echo of the last pulse that took it can still be read;
-    // the targets are checked one per cycle and a scan counts only if nothing changed under it
+    // a bank is free when no echo of the last pulse that took it can still be read. The targets
+    // are checked one per cycle through three register stages, so a scan counts only if nothing
+    // changed under it or in the two cycles before it.
     reg  [2:0]  scan;
+    reg  [2:0]  select_index;
+    reg  [45:0] select_word;
+    reg         select_enabled;
+    reg         select_active;
+    reg  [2:0]  position_index;
+    reg  [47:0] position;
+    reg         position_enabled;
+    reg         position_active;
+    reg  [2:0]  check_index;
+    reg         check_ok;
+    reg  [47:0] limit;
+    reg  [47:0] far_limit;
+    reg         far;
+    reg  [1:0]  changed;
     reg         scan_ok;
     reg         scan_clean;
     reg         passed;
-    integer     i;
 
-    wire [45:0] scan_word = tgt_read_word[46*scan +: 46];
-    wire [47:0] scan_position = {1'b0, scan_word, 1'b0} + {2'b00, scan_word};
-    wire        scan_target_ok = !tgt_enabled[scan] ||
-                                 (tgt_active[scan] && scan_position > last_te[old_bank] + GUARD_TS);
-    wire        far = xs_ts > last_te[old_bank] + FAR;
     wire        trail_now = xs_valid && event_code == 2'd2 && open_pulse;
     wire        live_now = to_sys_valid && (ht_loaded || to_sys_word[1]);
+    wire        dirty = trail_now || live_now || changed != 2'b00;
 
     wire old_free = !used[old_bank] || (!(open_pulse && open_bank == old_bank) && passed);
+
+    always @(posedge sys_clk) begin
+        select_word      <= tgt_read_word[46*scan +: 46];
+        position         <= {1'b0, select_word, 1'b0} + {2'b00, select_word};
+        limit            <= last_te[old_bank] + GUARD_TS;
+        far_limit        <= last_te[old_bank] + FAR;
+        far              <= xs_ts > far_limit;
+    end
 
     always @(posedge sys_clk or posedge sys_rst) begin
         if (sys_rst) begin
@@ -316,17 +337,37 @@ module hop_table (
             open_bank <= 1'b0;
             back_valid <= 1'b0;
             scan <= 3'd0;
+            select_index <= 3'd0;
+            select_enabled <= 1'b0;
+            select_active <= 1'b0;
+            position_index <= 3'd0;
+            position_enabled <= 1'b0;
+            position_active <= 1'b0;
+            check_index <= 3'd0;
+            check_ok <= 1'b0;
+            changed <= 2'b11;
             scan_ok <= 1'b1;
             scan_clean <= 1'b0;
             passed <= 1'b0;
         end else begin
             back_valid <= 1'b0;
+
+            // drain scan
             scan <= scan + 3'd1;
-            scan_ok <= (scan == 3'd0 ? 1'b1 : scan_ok) && scan_target_ok;
-            scan_clean <= (scan == 3'd0 ? 1'b1 : scan_clean) && !trail_now && !live_now;
-            if (scan == 3'd7)
-                passed <= ((scan_ok && scan_target_ok) || far) && scan_clean && !trail_now && !live_now;
-            if (trail_now || live_now)
+            select_index <= scan;
+            select_enabled <= tgt_enabled[scan];
+            select_active <= tgt_active[scan];
+            position_index <= select_index;
+            position_enabled <= select_enabled;
+            position_active <= select_active;
+            check_index <= position_index;
+            check_ok <= !position_enabled || (position_active && position > limit);
+            changed <= {changed[0], trail_now || live_now};
+            scan_ok <= (check_index == 3'd0 ? 1'b1 : scan_ok) && check_ok;
+            scan_clean <= (check_index == 3'd0 ? 1'b1 : scan_clean) && !dirty;
+            if (check_index == 3'd7)
+                passed <= ((scan_ok && check_ok) || far) && scan_clean && !dirty;
+            if (dirty)
                 passed <= 1'b0;
 
             if (live_now) begin
@@ -355,69 +396,90 @@ module hop_table (
         if (xs_valid && event_code == 2'd2 && open_pulse)
             last_te[open_bank] <= xs_ts - TRAIL_TS;
 
-    // read port: the equalizer first, then the targets in turn, then a readback for reg_clk;
-    // the row comes with the acknowledge
-    reg  [8:0] grant;
-    reg        grant_readback;
-    reg        readback_ack;
-    reg  [3:0] turn;
-    reg  [8:0] waiting;
-    reg        grant_readback_q;
-    wire       readback_request = read_sys_valid && !read_sys_ack && !readback_ack && !grant_readback_q &&
+    // read port: the equalizer first, then the targets in turn, then a readback for reg_clk.
+    // The grant is registered and selects the row address in the next cycle, so the row comes
+    // with the acknowledge two cycles after the grant and no request reaches the block RAM
+    // address in the cycle it is raised.
+    reg  [8:0] granted;
+    reg        granted_readback;
+    reg        readback_data;
+    reg  [8:1] after_turn;
+
+    wire [8:0] waiting          = ht_rd_req & ~ht_rd_ack & ~granted;
+    wire       readback_request = read_sys_valid && !granted_readback && !readback_data && !read_sys_ack &&
                                   answer_ready && !answer_send;
 
-    // each block has its own loop variable, so none is driven from two processes
-    always @(*) begin : arbitrate
-        integer n;
-        waiting = ht_rd_req & ~ht_rd_ack;
-        grant = 9'd0;
-        if (waiting[0]) begin
-            grant[0] = 1'b1;
-        end else begin
-            for (n = 8; n >= 1; n = n - 1)
-                if (waiting[n] && n[3:0] >= turn)
-                    grant = 9'd1 << n;
-            if (grant == 9'd0)
-                for (n = 8; n >= 1; n = n - 1)
-                    if (waiting[n])
-                        grant = 9'd1 << n;
+    // round robin: the lowest waiting target above the last one served, else the lowest waiting
+    // one; written as plain logic, because a carry chain for the lowest bit is slower here
+    wire [8:1] ahead = waiting[8:1] & after_turn;
+    reg  [8:1] pick;
+    reg  [8:1] above_pick;
+    reg        ahead_seen;
+    reg        waiting_seen;
+    integer m;
+    always @(*) begin
+        ahead_seen = 1'b0;
+        waiting_seen = 1'b0;
+        for (m = 1; m <= 8; m = m + 1) begin
+            ahead_seen = ahead_seen | ahead[m];
+            waiting_seen = waiting_seen | waiting[m];
         end
-        grant_readback = grant == 9'd0 && readback_request;
+        pick = 8'd0;
+        for (m = 8; m >= 1; m = m - 1)
+            if (ahead_seen ? ahead[m] : waiting[m])
+                pick = 8'd1 << (m - 1);
+        above_pick[1] = 1'b0;
+        for (m = 2; m <= 8; m = m + 1)
+            above_pick[m] = above_pick[m - 1] | pick[m - 1];
     end
 
-    always @(*) begin : read_address
-        integer n;
-        b_addr = grant_readback ? read_sys_word[12:4] : 9'd0;
+    wire [8:0] grant          = waiting[0] ? 9'd1 : {pick, 1'b0};
+    wire       grant_readback = !waiting[0] && !waiting_seen && readback_request;
+
+    integer n;
+    always @(*) begin
+        b_addr = granted_readback ? read_sys_word[12:4] : 9'd0;
         for (n = 0; n < 9; n = n + 1)
-            if (grant[n])
-                b_addr = ht_rd_addr[9*n +: 9];
-        b_enable = grant != 9'd0 || grant_readback;
+            if (granted[n])
+                b_addr = b_addr | ht_rd_addr[9*n +: 9];
+        b_enable = granted != 9'd0 || granted_readback;
     end
+
+    // a readback reads word j alone and holds the other block RAM outputs at zero, so the
+    // answer is an OR of the sixteen words, taken in groups of four beside the block RAMs
+    reg [127:0] readback_groups;
+    integer k;
+    always @(posedge sys_clk)
+        if (readback_data)
+            for (k = 0; k < 4; k = k + 1)
+                readback_groups[32*k +: 32] <= ht_rd_data[128*k +: 32] | ht_rd_data[128*k + 32 +: 32] |
+                                               ht_rd_data[128*k + 64 +: 32] | ht_rd_data[128*k + 96 +: 32];
+
+    assign answer_word = readback_groups[31:0] | readback_groups[63:32] | readback_groups[95:64] |
+                         readback_groups[127:96];
 
     always @(posedge sys_clk or posedge sys_rst) begin
         if (sys_rst) begin
-            ht_rd_ack <= 9'd0;
-            turn <= 4'd1;
-            grant_readback_q <= 1'b0;
-            readback_ack <= 1'b0;
-            read_sys_ack <= 1'b0;
-            answer_send <= 1'b0;
+            granted          <= 9'd0;
+            granted_readback <= 1'b0;
+            readback_data    <= 1'b0;
+            after_turn       <= 8'hff;
+            b_zero           <= 16'd0;
+            ht_rd_ack        <= 9'd0;
+            read_sys_ack     <= 1'b0;
+            answer_send      <= 1'b0;
         end else begin
-            ht_rd_ack <= grant;
-            grant_readback_q <= grant_readback;
-            read_sys_ack <= grant_readback_q;
-            readback_ack <= grant_readback_q;
-            answer_send <= grant_readback_q;
-            if (grant[8:1] != 8'd0)
-                for (i = 1; i < 9; i = i + 1)
-                    if (grant[i])
-                        turn <= i == 8 ? 4'd1 : i[3:0] + 4'd1;
+            granted          <= grant;
+            granted_readback <= grant_readback;
+            b_zero           <= grant_readback ? ~(16'd1 << read_sys_word[3:0]) : 16'd0;
+            ht_rd_ack        <= granted;
+            readback_data    <= granted_readback;
+            read_sys_ack     <= readback_data;
+            answer_send      <= readback_data;
+            if (waiting_seen && !waiting[0])
+                after_turn <= above_pick;
         end
     end
-
-    always @(posedge sys_clk)
-        if (grant_readback_q)
-            answer_word <= ht_rd_data[32*read_sys_word[3:0] +: 32];
 
 endmodule
 

@@ -7,6 +7,8 @@ module target_channel #(
     input  wire         sys_rst,
 
     input  wire [47:0]  ts_now,
+    input  wire         xs_valid,
+    input  wire         ht_live_bank,
 
     input  wire         tp_valid,
     input  wire [1:0]   tp_mode,
@@ -24,6 +26,7 @@ module target_channel #(
     input  wire         fb_valid,
     /* verilator lint_off UNUSEDSIGNAL */
     // the stream and the read ports are shared buses: a target uses some of their bits
+    input  wire [77:0]  xs_word,
     input  wire [45:0]  fb_word_index,
     input  wire [71:0]  fb_data,
     input  wire         fb_check_ok,
@@ -31,15 +34,15 @@ module target_channel #(
     output reg          tgt_active,
     output wire [45:0]  tgt_read_word,
 
-    output wire         ph_rd_req,
-    output wire [11:0]  ph_rd_addr,
+    output reg          ph_rd_req,
+    output reg  [11:0]  ph_rd_addr,
     input  wire         ph_rd_ack,
     input  wire [71:0]  ph_rd_data,
     input  wire [11:0]  ph_head,
     input  wire         ph_open,
 
-    output wire         ht_rd_req,
-    output wire [8:0]   ht_rd_addr,
+    output reg          ht_rd_req,
+    output reg  [8:0]   ht_rd_addr,
     input  wire         ht_rd_ack,
     input  wire [511:0] ht_rd_data,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -112,6 +115,7 @@ module target_channel #(
     localparam [2:0] TK_IDLE = 3'd0, TK_CHECK = 3'd1, TK_WAIT = 3'd2, TK_SETTLE = 3'd3,
                      TK_APPLY = 3'd4, TK_TAKE = 3'd5, TK_COOL = 3'd6;
     reg  [2:0]  tk_state;
+    reg         checking;
     reg  [1:0]  tk_count;
     reg         chk_new;
     reg         chk_ready;
@@ -166,6 +170,7 @@ module target_channel #(
     reg         seq_c;
     wire        start_echo;
     wire        place;
+    wire        discard;
 
     wire quiet = e_state == E_IDLE && r_state == R_IDLE && !nx_valid && !ac_open && !ph_switched &&
                  !op_valid && !restore_pending;
@@ -178,13 +183,20 @@ module target_channel #(
     reg  [3:0]  catch_up;
     reg         trk_ok;
 
-    // shared divider by 3: word position, read lags
-    localparam [2:0] J_NONE = 3'd0, J_TRACK = 3'd1, J_ECHO = 3'd2, J_CHECK = 3'd3, J_REF = 3'd4;
-    reg  [2:0]  div_job;
+    // dividers by 3: one shared by the word position and the check and reference lags, and one
+    // for the lag of each echo, which lies on the way to the nearest target's first echo
+    localparam [1:0] J_NONE = 2'd0, J_TRACK = 2'd1, J_CHECK = 2'd2, J_REF = 2'd3;
+    reg  [1:0]  div_job;
     reg         echo_div_started;
     reg         echo_div_done;
     reg  [18:0] echo_q;
     reg  [1:0]  echo_r;
+    wire        echo_div_finish;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [47:0] echo_quotient;
+    wire        echo_div_busy;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [1:0]  echo_remainder;
     wire        div_busy;
     wire        div_done;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -204,15 +216,24 @@ module target_channel #(
     wire [20:0] lag_now    = lag_sum[21:1];
 
     wire div_free    = !div_busy || div_job == J_REF || div_job == J_NONE;
-    wire want_echo   = e_state == E_RUN && delay_valid && !echo_div_started;
+    wire start_echo_div = e_state == E_RUN && delay_valid && !echo_div_started;
     wire start_track = ts_broken;
-    wire start_echo_div = !start_track && want_echo && div_job != J_TRACK;
-    wire start_check = !start_track && !want_echo && div_free && div_job != J_CHECK &&
-                       tk_state == TK_CHECK && !chk_ready;
-    wire start_ref   = !start_track && !want_echo && !div_busy && tau_ok &&
-                       tk_state == TK_IDLE && e_state == E_IDLE && !tp_take;
-    wire div_start   = start_track || start_echo_div || start_check || start_ref;
-    wire [47:0] div_value = start_track ? ts_now : {27'd0, start_echo_div ? lag : lag_now};
+    wire start_check = !start_track && div_free && div_job != J_CHECK && tk_state == TK_CHECK && !chk_ready;
+    wire start_ref   = !start_track && !div_busy && tau_ok && tk_state == TK_IDLE && e_state == E_IDLE && !tp_take;
+    wire div_start   = start_track || start_check || start_ref;
+    wire [47:0] div_value = start_track ? ts_now : {27'd0, lag_now};
+
+    target_div3 #(.WIDE(0)) echo_divider (
+        .sys_clk   (sys_clk),
+        .sys_rst   (sys_rst),
+        .start     (start_echo_div),
+        .wide      (1'b0),
+        .value     ({27'd0, lag}),
+        .busy      (echo_div_busy),
+        .done      (echo_div_finish),
+        .quotient  (echo_quotient),
+        .remainder (echo_remainder)
+    );
 
     target_div3 divider (
         .sys_clk   (sys_clk),
@@ -262,11 +283,6 @@ module target_channel #(
                         lane_now <= div_remainder;
                         catch_up <= CATCH_UP[3:0];
                     end
-                    J_ECHO: begin
-                        echo_q        <= div_quotient[18:0];
-                        echo_r        <= div_remainder;
-                        echo_div_done <= 1'b1;
-                    end
                     J_CHECK: begin
                         chk_q     <= div_quotient[18:0];
                         chk_r     <= div_remainder;
@@ -281,15 +297,18 @@ module target_channel #(
                 endcase
             end
 
+            if (echo_div_finish) begin
+                echo_q        <= echo_quotient[18:0];
+                echo_r        <= echo_remainder;
+                echo_div_done <= 1'b1;
+            end
+            if (start_echo_div)
+                echo_div_started <= 1'b1;
+
             if (start_track) begin
                 div_job  <= J_TRACK;
                 trk_ok   <= 1'b0;
                 catch_up <= 4'd0;
-                if (div_job == J_ECHO)
-                    echo_div_started <= 1'b0;
-            end else if (start_echo_div) begin
-                div_job          <= J_ECHO;
-                echo_div_started <= 1'b1;
             end else if (start_check) begin
                 div_job <= J_CHECK;
             end else if (start_ref) begin
@@ -332,6 +351,7 @@ module target_channel #(
     always @(posedge sys_clk or posedge sys_rst) begin
         if (sys_rst) begin
             tk_state        <= TK_IDLE;
+            checking        <= 1'b0;
             tk_count        <= 2'd0;
             chk_new         <= 1'b0;
             tp_take         <= 1'b0;
@@ -348,6 +368,11 @@ module target_channel #(
         end else begin
             tp_take <= 1'b0;
             tau_acc <= tau_load ? tp_tau0 : tau_next;
+
+            // the read word carries the proposed delay from SETTLE to TAKE; the flag is
+            // registered with the state so that it leads no logic into the read word
+            checking <= (tk_state == TK_IDLE && tp_valid && tp_mode == 2'd2 && e_state == E_IDLE) ||
+                        (tk_state == TK_WAIT && quiet) || tk_state == TK_SETTLE || tk_state == TK_APPLY;
             if (restore_done) begin
                 tau_ok          <= 1'b1;
                 restore_pending <= 1'b0;
@@ -410,10 +435,51 @@ module target_channel #(
         end
     end
 
+    // pulse events from the crossing word, and the history head, registered at the port
+    reg         ev_seen;
+    reg         ev_pending;
+    reg  [8:0]  ev_row;
+    reg  [11:0] head;
+    reg         head_open;
+
+    always @(posedge sys_clk or posedge sys_rst) begin
+        if (sys_rst) begin
+            ev_seen   <= 1'b0;
+            head      <= 12'd0;
+            head_open <= 1'b0;
+        end else begin
+            ev_seen   <= xs_valid && xs_word[37:36] == 2'd1;
+            head      <= ph_head;
+            head_open <= ph_open;
+        end
+    end
+
+    always @(posedge sys_clk)
+        ev_row <= {ht_live_bank, xs_word[45:38]};
+
+    // history read data, registered before any use; the level and the long flag are not needed
+    reg         entry_ack;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [71:0] entry;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge sys_clk or posedge sys_rst) begin
+        if (sys_rst)
+            entry_ack <= 1'b0;
+        else
+            entry_ack <= ph_rd_ack;
+    end
+
+    always @(posedge sys_clk)
+        entry <= ph_rd_data;
+
     // parameter engine
     reg  [11:0] walk;
+    reg         early;
+    reg         at_head;
     reg  [11:0] cur_entry;
     reg  [23:0] cur_le;
+    reg  [8:0]  cur_row;
     reg  [16:0] cur_width;
     reg         cur_lost;
     reg         cur_open;
@@ -438,22 +504,23 @@ module target_channel #(
     reg         refresh_drop;
 
     // an open echo is refreshed once a newer entry exists or the newest has closed
-    assign refresh_go = op_valid && (ph_head != op_after || !ph_open);
+    assign refresh_go = op_valid && (head != op_after || !head_open);
 
-    wire        entry_dropped = ph_rd_data[68];
+    // A caught-up target asks for the next entry at the pulse event, before the entry is written,
+    // so that the nearest target loses no time. The answer is dropped unless the head had moved
+    // past the entry in the cycle before the acknowledge, because otherwise the pulse was not entered.
+    wire        entry_dropped = entry[68];
     wire        fetch_ok      = tp_loaded && enabled && trk_ok && tau_ok && tk_state == TK_IDLE && !tp_valid;
-    wire        fetch_go      = e_state == E_IDLE && !restore_pending && r_state != R_READ &&
-                                fetch_ok && walk != ph_head;
-    wire        fetching      = e_state == E_FETCH || fetch_go;
-    wire        fetch_ack     = e_state == E_FETCH && ph_rd_ack;
-    assign start_echo = fetch_ack && !entry_dropped;
+    wire        engine_free   = e_state == E_IDLE && !restore_pending && r_state != R_READ && fetch_ok;
+    wire        fetch_go      = engine_free && walk != head;
+    wire        fetch_early   = engine_free && walk == head && (ev_seen || ev_pending);
+    wire        fetching      = e_state == E_FETCH || fetch_go || fetch_early;
+    wire        fetch_done    = e_state == E_FETCH && entry_ack;
+    wire        fetch_void    = fetch_done && early && at_head;
+    assign start_echo = fetch_done && !fetch_void && !entry_dropped;
 
     wire        start_restore = e_state == E_IDLE && restore_pending;
-    reg         row_wanted;
-    reg  [8:0]  row_address;
-    // the row arrives at least two cycles after its request is raised
-    wire        row_ack       = row_wanted && ht_rd_ack;
-    wire [23:0] age           = now - ph_rd_data[23:0];
+    wire [23:0] age           = now - entry[23:0];
 
     wire        params_fire;
     wire        amp_fire;
@@ -463,11 +530,88 @@ module target_channel #(
 
     assign restore_done = e_state == E_RESTORE && params_fire;
 
+    // hop row: one row is held, tagged with its entry, bank and hop. It is asked for at the
+    // pulse event, for the entry that the history writes next, and again by the engine for an
+    // entry whose tag it does not hold. The row is kept while the engine uses it. A disabled
+    // target forgets it, so that no tag outlives the walk that made it.
+    reg  [39:0] row_f_rf;
+    reg  [31:0] row_f_if;
+    reg  [15:0] row_phase_cal;
+    reg  [15:0] row_gain_cal;
+    reg  [20:0] row_tag;
+    reg         row_valid;
+    reg         row_busy;
+    reg         row_discard;
+    reg         row_need;
+    reg         row_ack;
+
+    wire [20:0] entry_tag  = {walk, entry[49:41]};
+    wire        row_free   = !row_busy || row_ack;
+    wire        row_locked = (e_state == E_RUN && !params_done) || start_echo;
+    wire        row_held   = row_tag == entry_tag && (row_valid || row_busy) && !row_discard;
+    wire        row_fetch  = row_need && row_free;
+    wire        row_ahead  = ev_seen && row_free && !row_need && !row_locked && tp_loaded && enabled;
+
+    always @(posedge sys_clk)
+        if (ht_rd_ack) begin
+            row_f_rf      <= {ht_rd_data[423:416], ht_rd_data[415:384]};
+            row_f_if      <= ht_rd_data[479:448];
+            row_phase_cal <= ht_rd_data[447:432];
+            row_gain_cal  <= ht_rd_data[495:480];
+        end
+
+    always @(posedge sys_clk or posedge sys_rst) begin
+        if (sys_rst) begin
+            ht_rd_req   <= 1'b0;
+            ht_rd_addr  <= 9'd0;
+            row_tag     <= 21'd0;
+            row_valid   <= 1'b0;
+            row_busy    <= 1'b0;
+            row_discard <= 1'b0;
+            row_need    <= 1'b0;
+            row_ack     <= 1'b0;
+        end else begin
+            row_ack <= ht_rd_ack;
+            if (ht_rd_ack) begin
+                ht_rd_req <= 1'b0;
+                row_valid <= !row_discard;
+            end
+            if (row_ack) begin
+                row_busy    <= 1'b0;
+                row_discard <= 1'b0;
+            end
+
+            if (row_fetch || row_ahead) begin
+                ht_rd_req   <= 1'b1;
+                ht_rd_addr  <= row_fetch ? cur_row : ev_row;
+                row_tag     <= row_fetch ? {cur_entry, cur_row} : {head, ev_row};
+                row_valid   <= 1'b0;
+                row_busy    <= 1'b1;
+                row_discard <= 1'b0;
+                row_need    <= 1'b0;
+            end
+
+            if (start_echo && !row_held) begin
+                row_valid <= 1'b0;
+                row_need  <= 1'b1;
+                if (row_busy && !row_ack)
+                    row_discard <= 1'b1;
+            end
+
+            if (!(tp_loaded && enabled)) begin
+                row_valid <= 1'b0;
+                if (row_busy && !row_ack)
+                    row_discard <= 1'b1;
+            end
+        end
+    end
+
     target_params #(.LATENCY(LATENCY), .GUARD(GUARD)) params (
         .sys_clk       (sys_clk),
         .sys_rst       (sys_rst),
         .start_echo    (start_echo),
         .start_restore (start_restore),
+        .cancel        (discard),
         .age           (age),
         .span          (span),
         .tau_snap      (cur_tau),
@@ -475,11 +619,11 @@ module target_channel #(
         .rho_size      (rho_size),
         .gain          (gain),
         .phase         (phase),
-        .row_ack       (row_ack),
-        .row_f_rf      ({ht_rd_data[423:416], ht_rd_data[415:384]}),
-        .row_f_if      (ht_rd_data[479:448]),
-        .row_phase_cal (ht_rd_data[447:432]),
-        .row_gain_cal  (ht_rd_data[495:480]),
+        .row_ready     (row_valid),
+        .row_f_rf      (row_f_rf),
+        .row_f_if      (row_f_if),
+        .row_phase_cal (row_phase_cal),
+        .row_gain_cal  (row_gain_cal),
         .delay_valid   (delay_valid),
         .delay         (engine_delay),
         .lag           (lag),
@@ -491,26 +635,37 @@ module target_channel #(
         .restore_sum   (restore_sum)
     );
 
-    // the entry is asked for from idle, and its hop row in the cycle the
-    // entry arrives, to shorten the way to the nearest target's first echo;
-    // both ports answer a cycle or more after a request is raised
+    // history port; the request drops with its acknowledge
     wire        refresh_start = r_state == R_IDLE && refresh_go && !fetching;
-    wire        refresh_ack   = r_state == R_READ && ph_rd_ack;
+    wire        refresh_ack   = r_state == R_READ && entry_ack;
 
-    assign ph_rd_req  = fetching || r_state == R_READ;
-    assign ph_rd_addr = r_state == R_READ ? op_entry : walk;
-    assign ht_rd_req  = row_wanted || start_echo;
-    assign ht_rd_addr = row_wanted ? row_address : ph_rd_data[49:41];
+    always @(posedge sys_clk or posedge sys_rst) begin
+        if (sys_rst) begin
+            ph_rd_req  <= 1'b0;
+            ph_rd_addr <= 12'd0;
+        end else begin
+            if (ph_rd_ack)
+                ph_rd_req <= 1'b0;
+            if (fetch_go || fetch_early || refresh_start)
+                ph_rd_req <= 1'b1;
+            if (fetch_go || fetch_early)
+                ph_rd_addr <= walk;
+            else if (refresh_start)
+                ph_rd_addr <= op_entry;
+        end
+    end
 
     // disposition: the phase sequence must start no earlier than the cycle
     // after the echo is placed, so the switch must be at least LEAD + 1
     // ahead; the count is taken a cycle early, from the switch less two
     wire [23:0] count_ahead = res_ahead - now;
     wire        resume     = ref_ok && fb_check_ok;
-    wire        echo_ready = e_state == E_HOLD ||
-                             (e_state == E_RUN && (params_done || params_fire) && post_done && echo_div_done);
+    // an echo whose switch point has passed is given up as soon as its window is known,
+    // without its phase, so that a target catches up quickly after a jump
+    wire        settled    = e_state == E_RUN && post_done && echo_div_done;
+    wire        echo_ready = e_state == E_HOLD || (settled && (params_done || params_fire));
     assign place = echo_ready && !nx_valid && in_time && (!jump_state || resume);
-    wire        discard    = echo_ready && !nx_valid && !in_time;
+    assign discard = (e_state == E_HOLD || settled) && !nx_valid && !in_time;
 
     wire [23:0] start_ahead = last_next - res_start;
 
@@ -519,15 +674,17 @@ module target_channel #(
             e_state      <= E_IDLE;
             r_state      <= R_IDLE;
             walk         <= 12'd0;
+            early        <= 1'b0;
+            at_head      <= 1'b0;
+            ev_pending   <= 1'b0;
             cur_entry    <= 12'd0;
             cur_le       <= 24'd0;
+            cur_row      <= 9'd0;
             cur_width    <= 17'd0;
             cur_lost     <= 1'b0;
             cur_open     <= 1'b0;
             cur_exp      <= 3'd0;
             cur_tau      <= 60'd0;
-            row_wanted   <= 1'b0;
-            row_address  <= 9'd0;
             post_step    <= 2'd0;
             post_done    <= 1'b0;
             params_done  <= 1'b0;
@@ -550,42 +707,53 @@ module target_channel #(
             count_next <= count_ahead[20:0];
             in_time    <= count_ahead[23:21] == 3'd0 && count_ahead[20:0] >= LEAD_T && !res_gap_big && trk_ok;
 
-            if (row_ack)
-                row_wanted <= 1'b0;
             if (amp_fire)
                 amp_seen <= 1'b1;
             if (start_echo)
                 amp_seen <= 1'b0;
 
+            // at the registered acknowledge this holds the walk against ph_head of the cycle
+            // before the acknowledge
+            at_head <= walk == head;
+
+            // an event is remembered until the entry is asked for or the head moves past the walk
+            if (ev_seen)
+                ev_pending <= 1'b1;
+            else if (fetching || walk != head)
+                ev_pending <= 1'b0;
+
             case (e_state)
                 E_IDLE: begin
                     if (!(tp_loaded && enabled))
-                        walk <= ph_head;
-                    if (restore_pending)
+                        walk <= head;
+                    if (restore_pending) begin
                         e_state <= E_RESTORE;
-                    else if (fetch_go)
+                    end else if (fetch_go || fetch_early) begin
                         e_state <= E_FETCH;
+                        early   <= !fetch_go;
+                    end
                 end
                 default: ;
             endcase
 
             case (e_state)
                 E_FETCH: begin
-                    if (fetch_ack) begin
+                    if (fetch_void) begin
+                        e_state <= E_IDLE;
+                    end else if (fetch_done) begin
                         walk      <= walk + 12'd1;
                         cur_entry <= walk;
                         if (entry_dropped) begin
                             cnt_dropped <= cnt_dropped + 32'd1;
                             e_state     <= E_IDLE;
                         end else begin
-                            cur_le      <= ph_rd_data[23:0];
-                            cur_width   <= ph_rd_data[40:24];
-                            cur_exp     <= ph_rd_data[52:50];
-                            cur_open    <= ph_rd_data[65];
-                            cur_lost    <= ph_rd_data[67];
+                            cur_le      <= entry[23:0];
+                            cur_row     <= entry[49:41];
+                            cur_width   <= entry[40:24];
+                            cur_exp     <= entry[52:50];
+                            cur_open    <= entry[65];
+                            cur_lost    <= entry[67];
                             cur_tau     <= tau_acc;
-                            row_wanted  <= 1'b1;
-                            row_address <= ph_rd_data[49:41];
                             post_step   <= 2'd0;
                             post_done   <= 1'b0;
                             params_done <= 1'b0;
@@ -643,9 +811,9 @@ module target_channel #(
                 end
                 R_READ: begin
                     if (refresh_ack) begin
-                        refresh_last <= {1'b0, ph_rd_data[40:24]} + (ph_rd_data[67] ? TAIL_LOST : TAIL_NORMAL);
-                        refresh_drop <= ph_rd_data[68];
-                        r_state      <= ph_rd_data[65] ? R_IDLE : R_CLOSE;
+                        refresh_last <= {1'b0, entry[40:24]} + (entry[67] ? TAIL_LOST : TAIL_NORMAL);
+                        refresh_drop <= entry[68];
+                        r_state      <= entry[65] ? R_IDLE : R_CLOSE;
                     end
                 end
                 default: r_state <= R_IDLE;
@@ -836,10 +1004,15 @@ module target_channel #(
     reg  [1:0]  read_lane;
 
     wire        use_next  = dsw_early || dsw || (!ac_open && nx_valid);
-    wire        checking  = tk_state == TK_SETTLE || tk_state == TK_APPLY || tk_state == TK_TAKE;
     wire [18:0] sel_q     = use_next ? nx_q : ac_open ? ac_q : checking ? chk_q : ref_q;
     wire [1:0]  sel_r     = use_next ? nx_r : ac_open ? ac_r : checking ? chk_r : ref_r;
-    wire        borrow    = lane_now < sel_r;
+    // each candidate's borrow is formed beside the multiplexer, not behind it
+    wire        borrow_next   = lane_now < nx_r;
+    wire        borrow_active = lane_now < ac_r;
+    wire        borrow_check  = lane_now < chk_r;
+    wire        borrow_ref    = lane_now < ref_r;
+    wire        borrow        = use_next ? borrow_next : ac_open ? borrow_active :
+                                checking ? borrow_check : borrow_ref;
 
     // active one cycle after its read word is valid
     always @(posedge sys_clk or posedge sys_rst) begin
@@ -915,11 +1088,14 @@ module target_channel #(
         end
     end
 
-    // stage B: the word and its tag straight from the RAM, whose output is slow
+    // stage B: the word and its tag straight from the RAM, whose output is slow; the lane is
+    // chosen in two steps, lane 0 or 1 here and lane 2 in stage C
     reg               valid_c;
-    reg [87:0]        word_c;
+    reg [15:0]        stored_tag_c;
+    reg [23:0]        pair_c;
+    reg [23:0]        third_c;
+    reg               high_c;
     reg [15:0]        tag_c;
-    reg [1:0]         lane_c;
     reg [16:0]        amp_c;
     reg [2:0]         exp_c;
 
@@ -927,27 +1103,31 @@ module target_channel #(
         if (sys_rst) begin
             valid_c    <= 1'b0;
             seq_c      <= 1'b0;
-            word_c     <= 88'd0;
+            stored_tag_c <= 16'd0;
+            pair_c     <= 24'd0;
+            third_c    <= 24'd0;
+            high_c     <= 1'b0;
             tag_c      <= 16'd0;
-            lane_c     <= 2'd0;
             amp_c      <= 17'd0;
             exp_c      <= 3'd0;
         end else begin
             valid_c    <= valid_b;
             seq_c      <= seq_b;
-            word_c     <= fine_out;
+            stored_tag_c <= fine_out[87:72];
+            pair_c     <= lane_b[0] ? fine_out[47:24] : fine_out[23:0];
+            third_c    <= fine_out[71:48];
+            high_c     <= lane_b[1];
             tag_c      <= tag_b;
-            lane_c     <= lane_b;
             amp_c      <= amp_b;
             exp_c      <= exp_b;
         end
     end
 
     // stage C: age check, lane; a late word mutes the rest of its echo
-    wire        tag_ok   = word_c[87:72] == tag_c;
+    wire        tag_ok   = stored_tag_c == tag_c;
     wire        muted_c  = mute[seq_c];
     wire        good_c   = valid_c && tag_ok && !muted_c;
-    wire [23:0] sample_c = lane_c == 2'd0 ? word_c[23:0] : (lane_c == 2'd1 ? word_c[47:24] : word_c[71:48]);
+    wire [23:0] sample_c = high_c ? third_c : pair_c;
 
     wire signed [11:0] sample_i_c = sample_c[11:0];
     wire signed [11:0] sample_q_c = sample_c[23:12];

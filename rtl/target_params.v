@@ -9,6 +9,7 @@ module target_params #(
 
     input  wire        start_echo,
     input  wire        start_restore,
+    input  wire        cancel,
     input  wire [23:0] age,
     input  wire [47:0] span,
     input  wire [59:0] tau_snap,
@@ -17,7 +18,7 @@ module target_params #(
     input  wire [17:0] gain,
     input  wire [15:0] phase,
 
-    input  wire        row_ack,
+    input  wire        row_ready,
     input  wire [39:0] row_f_rf,
     input  wire [31:0] row_f_if,
     input  wire [15:0] row_phase_cal,
@@ -40,32 +41,11 @@ module target_params #(
     // sign of rho: every product uses |rho| and is added or subtracted
     wire negative = rho[31];
 
-    // hop row, captured at its acknowledge
-    reg [39:0] f_rf;
-    reg [31:0] f_if;
-    reg [15:0] gain_cal;
-    reg [15:0] phase_sum;
-    reg        row_ok;
-
-    always @(posedge sys_clk or posedge sys_rst) begin
-        if (sys_rst) begin
-            f_rf      <= 40'd0;
-            f_if      <= 32'd0;
-            gain_cal  <= 16'd0;
-            phase_sum <= 16'd0;
-            row_ok    <= 1'b0;
-        end else begin
-            if (row_ack) begin
-                f_rf      <= row_f_rf;
-                f_if      <= row_f_if;
-                gain_cal  <= row_gain_cal;
-                phase_sum <= row_phase_cal + phase;
-                row_ok    <= 1'b1;
-            end else if (start_echo || start_restore) begin
-                row_ok <= 1'b0;
-            end
-        end
-    end
+    // hop row, held by the channel while the engine runs
+    wire [39:0] f_rf      = row_f_rf;
+    wire [31:0] f_if      = row_f_if;
+    wire [15:0] gain_cal  = row_gain_cal;
+    wire [15:0] phase_sum = row_phase_cal + phase;
 
     // second factor: age, then tau_p; or the restore span
     reg  [47:0] factor;
@@ -80,8 +60,11 @@ module target_params #(
     localparam [4:0] S_T0 = 5'd0, S_T1 = 5'd1, S_D0 = 5'd4, S_AM = 5'd19;
     localparam [4:0] S_R0 = 5'd20, S_R5 = 5'd25;
 
+    // the decode of a step is registered together with the step, so that the operand
+    // multiplexers start from flip-flops
     reg [4:0] step;
     reg       running;
+    reg       cancelled;
 
     reg [2:0] a_pick;
     reg [2:0] b_pick;
@@ -98,76 +81,106 @@ module target_params #(
     wire near_delay = delay[20:18] == 3'd0;
     wire near_tau   = factor[47:36] == 12'd0;
 
+    // {a_pick, b_pick, shift, sign_mode, first, last, quantity, need}
+    function [16:0] control;
+        input [4:0] at;
+        input       quick;
+        begin
+            case (at)
+                // tau(le) = tau(now) - rho * age
+                5'd0:  control = {3'd0, 3'd0, SH_0,  2'd2, 1'b1, 1'b0,  Q_TAU,   2'd0};
+                5'd1:  control = {3'd1, 3'd0, SH_18, 2'd2, 1'b0, quick, Q_TAU,   2'd0};
+                5'd2:  control = {3'd0, 3'd1, SH_18, 2'd2, 1'b0, 1'b0,  Q_TAU,   2'd0};
+                5'd3:  control = {3'd1, 3'd1, SH_36, 2'd2, 1'b0, 1'b1,  Q_TAU,   2'd0};
+                // delta = -floor(F_RF * rho / 2**39), as floor((-+F_RF * |rho| + 2**39 - 1) / 2**39)
+                5'd4:  control = {3'd2, 3'd3, SH_0,  2'd2, 1'b1, 1'b0,  Q_DELTA, 2'd1};
+                5'd5:  control = {3'd2, 3'd4, SH_18, 2'd2, 1'b0, 1'b0,  Q_DELTA, 2'd1};
+                5'd6:  control = {3'd3, 3'd3, SH_18, 2'd2, 1'b0, 1'b0,  Q_DELTA, 2'd1};
+                5'd7:  control = {3'd3, 3'd4, SH_36, 2'd2, 1'b0, 1'b0,  Q_DELTA, 2'd1};
+                5'd8:  control = {3'd4, 3'd3, SH_36, 2'd2, 1'b0, 1'b0,  Q_DELTA, 2'd1};
+                5'd9:  control = {3'd4, 3'd4, SH_54, 2'd2, 1'b0, 1'b1,  Q_DELTA, 2'd1};
+                // theta_p: (F_IF << 5) * d << 18 added, F_RF * tau_p subtracted
+                5'd10: control = {3'd5, 3'd5, SH_18, 2'd0, 1'b1, 1'b0,  Q_THETA, 2'd2};
+                5'd11: control = {3'd6, 3'd5, SH_36, 2'd0, 1'b0, 1'b0,  Q_THETA, 2'd0};
+                5'd12: control = {3'd5, 3'd6, SH_36, 2'd0, 1'b0, 1'b0,  Q_THETA, 2'd0};
+                5'd13: control = {3'd2, 3'd0, SH_0,  2'd1, 1'b0, 1'b0,  Q_THETA, 2'd0};
+                5'd14: control = {3'd2, 3'd1, SH_18, 2'd1, 1'b0, 1'b0,  Q_THETA, 2'd0};
+                5'd15: control = {3'd3, 3'd0, SH_18, 2'd1, 1'b0, 1'b0,  Q_THETA, 2'd0};
+                5'd16: control = {3'd3, 3'd1, SH_36, 2'd1, 1'b0, 1'b0,  Q_THETA, 2'd0};
+                5'd17: control = {3'd2, 3'd2, SH_36, 2'd1, 1'b0, 1'b0,  Q_THETA, 2'd0};
+                5'd18: control = {3'd4, 3'd0, SH_36, 2'd1, 1'b0, 1'b1,  Q_THETA, 2'd0};
+                // amp, rounded by the start value 2**13; it is needed only when the
+                // window opens, so it comes after the phase
+                5'd19: control = {3'd7, 3'd7, SH_0,  2'd0, 1'b1, 1'b1,  Q_AMP,   2'd0};
+                // restore: rho + rho * span
+                5'd20: control = {3'd0, 3'd0, SH_0,  2'd3, 1'b1, 1'b0,  Q_REST,  2'd0};
+                5'd21: control = {3'd0, 3'd1, SH_18, 2'd3, 1'b0, 1'b0,  Q_REST,  2'd0};
+                5'd22: control = {3'd1, 3'd0, SH_18, 2'd3, 1'b0, 1'b0,  Q_REST,  2'd0};
+                5'd23: control = {3'd0, 3'd2, SH_36, 2'd3, 1'b0, 1'b0,  Q_REST,  2'd0};
+                5'd24: control = {3'd1, 3'd1, SH_36, 2'd3, 1'b0, 1'b0,  Q_REST,  2'd0};
+                5'd25: control = {3'd1, 3'd2, SH_54, 2'd3, 1'b0, 1'b1,  Q_REST,  2'd0};
+                default: control = {3'd0, 3'd0, SH_0, 2'd0, 1'b0, 1'b0, Q_TAU,   2'd0};
+            endcase
+        end
+    endfunction
+
+    wire ready   = need == 2'd0 || (need == 2'd1 && row_ready) || (need == 2'd2 && row_ready && delay_valid);
+    wire issue   = running && ready && !cancelled;
+
+    // the step after an issue is prepared with the step; the age, delay and tau_p that
+    // decide a skip are settled by the time their step is reached
+    reg [4:0] step_after;
+    reg       halt;
+    reg [4:0] step_next;
+
     always @* begin
-        a_pick = 3'd0; b_pick = 3'd0; shift = SH_0; sign_mode = 2'd0;
-        first = 1'b0; last = 1'b0; quantity = Q_TAU; need = 2'd0;
-        case (step)
-            // tau(le) = tau(now) - rho * age
-            5'd0:  begin a_pick = 3'd0; b_pick = 3'd0; shift = SH_0;  sign_mode = 2'd2; first = 1'b1; end
-            5'd1:  begin a_pick = 3'd1; b_pick = 3'd0; shift = SH_18; sign_mode = 2'd2; last = fast; end
-            5'd2:  begin a_pick = 3'd0; b_pick = 3'd1; shift = SH_18; sign_mode = 2'd2; end
-            5'd3:  begin a_pick = 3'd1; b_pick = 3'd1; shift = SH_36; sign_mode = 2'd2; last = 1'b1; end
-            // delta = -floor(F_RF * rho / 2**39), as floor((-+F_RF * |rho| + 2**39 - 1) / 2**39)
-            5'd4:  begin a_pick = 3'd2; b_pick = 3'd3; shift = SH_0;  sign_mode = 2'd2; quantity = Q_DELTA; need = 2'd1; first = 1'b1; end
-            5'd5:  begin a_pick = 3'd2; b_pick = 3'd4; shift = SH_18; sign_mode = 2'd2; quantity = Q_DELTA; need = 2'd1; end
-            5'd6:  begin a_pick = 3'd3; b_pick = 3'd3; shift = SH_18; sign_mode = 2'd2; quantity = Q_DELTA; need = 2'd1; end
-            5'd7:  begin a_pick = 3'd3; b_pick = 3'd4; shift = SH_36; sign_mode = 2'd2; quantity = Q_DELTA; need = 2'd1; end
-            5'd8:  begin a_pick = 3'd4; b_pick = 3'd3; shift = SH_36; sign_mode = 2'd2; quantity = Q_DELTA; need = 2'd1; end
-            5'd9:  begin a_pick = 3'd4; b_pick = 3'd4; shift = SH_54; sign_mode = 2'd2; quantity = Q_DELTA; need = 2'd1; last = 1'b1; end
-            // theta_p: (F_IF << 5) * d << 18 added, F_RF * tau_p subtracted
-            5'd10: begin a_pick = 3'd5; b_pick = 3'd5; shift = SH_18; quantity = Q_THETA; need = 2'd2; first = 1'b1; end
-            5'd11: begin a_pick = 3'd6; b_pick = 3'd5; shift = SH_36; quantity = Q_THETA; end
-            5'd12: begin a_pick = 3'd5; b_pick = 3'd6; shift = SH_36; quantity = Q_THETA; end
-            5'd13: begin a_pick = 3'd2; b_pick = 3'd0; shift = SH_0;  sign_mode = 2'd1; quantity = Q_THETA; end
-            5'd14: begin a_pick = 3'd2; b_pick = 3'd1; shift = SH_18; sign_mode = 2'd1; quantity = Q_THETA; end
-            5'd15: begin a_pick = 3'd3; b_pick = 3'd0; shift = SH_18; sign_mode = 2'd1; quantity = Q_THETA; end
-            5'd16: begin a_pick = 3'd3; b_pick = 3'd1; shift = SH_36; sign_mode = 2'd1; quantity = Q_THETA; end
-            5'd17: begin a_pick = 3'd2; b_pick = 3'd2; shift = SH_36; sign_mode = 2'd1; quantity = Q_THETA; end
-            5'd18: begin a_pick = 3'd4; b_pick = 3'd0; shift = SH_36; sign_mode = 2'd1; quantity = Q_THETA; last = 1'b1; end
-            // amp, rounded by the start value 2**13; it is needed only when the
-            // window opens, so it comes after the phase
-            5'd19: begin a_pick = 3'd7; b_pick = 3'd7; quantity = Q_AMP; first = 1'b1; last = 1'b1; end
-            // restore: rho + rho * span
-            5'd20: begin a_pick = 3'd0; b_pick = 3'd0; shift = SH_0;  sign_mode = 2'd3; quantity = Q_REST; first = 1'b1; end
-            5'd21: begin a_pick = 3'd0; b_pick = 3'd1; shift = SH_18; sign_mode = 2'd3; quantity = Q_REST; end
-            5'd22: begin a_pick = 3'd1; b_pick = 3'd0; shift = SH_18; sign_mode = 2'd3; quantity = Q_REST; end
-            5'd23: begin a_pick = 3'd0; b_pick = 3'd2; shift = SH_36; sign_mode = 2'd3; quantity = Q_REST; end
-            5'd24: begin a_pick = 3'd1; b_pick = 3'd1; shift = SH_36; sign_mode = 2'd3; quantity = Q_REST; end
-            5'd25: begin a_pick = 3'd1; b_pick = 3'd2; shift = SH_54; sign_mode = 2'd3; quantity = Q_REST; last = 1'b1; end
-            default: ;
-        endcase
+        step_next = step;
+        if (start_echo)
+            step_next = S_T0;
+        else if (start_restore)
+            step_next = S_R0;
+        else if (issue && !halt)
+            step_next = step_after;
     end
 
-    wire row_now = row_ack || row_ok;
-    wire ready   = need == 2'd0 || (need == 2'd1 && row_now) || (need == 2'd2 && row_ok && delay_valid);
-    wire issue   = running && ready;
+    function [4:0] following;
+        input [4:0] at;
+        input       quick;
+        input       skip_delay;
+        input       skip_tau;
+        begin
+            if (at == S_T1 && quick)
+                following = S_D0;
+            else if ((at == 5'd11 && skip_delay) || (at == 5'd16 && skip_tau))
+                following = at + 5'd2;
+            else
+                following = at + 5'd1;
+        end
+    endfunction
 
+    // an echo that the channel gives up stops here, and its products in flight are dropped
     always @(posedge sys_clk or posedge sys_rst) begin
         if (sys_rst) begin
-            step    <= 5'd0;
-            running <= 1'b0;
-        end else if (start_echo) begin
-            step    <= S_T0;
-            running <= 1'b1;
-        end else if (start_restore) begin
-            step    <= S_R0;
-            running <= 1'b1;
-        end else if (issue) begin
-            if (step == S_AM || step == S_R5)
+            step       <= 5'd0;
+            step_after <= 5'd1;
+            halt       <= 1'b0;
+            running    <= 1'b0;
+            cancelled  <= 1'b0;
+            {a_pick, b_pick, shift, sign_mode, first, last, quantity, need} <= 17'd0;
+        end else begin
+            cancelled  <= cancel;
+            step       <= step_next;
+            step_after <= following(step_next, fast, near_delay, near_tau);
+            halt       <= step_next == S_AM || step_next == S_R5;
+            {a_pick, b_pick, shift, sign_mode, first, last, quantity, need} <= control(step_next, fast);
+            if (start_echo || start_restore)
+                running <= 1'b1;
+            else if (cancelled || (issue && halt))
                 running <= 1'b0;
-            else if (step == S_T1 && fast)
-                step <= S_D0;
-            else if ((step == 5'd11 && near_delay) || (step == 5'd16 && near_tau))
-                step <= step + 5'd2;
-            else
-                step <= step + 5'd1;
         end
     end
 
-    // operands; the first F_RF chunk is taken straight from the row in its
-    // acknowledge cycle, which saves a cycle on the way to the first echo
-    wire [17:0] f_rf_0 = row_ack ? row_f_rf[17:0] : f_rf[17:0];
-
+    // operands
     reg [17:0] pick_a;
     reg [17:0] pick_b;
 
@@ -175,7 +188,7 @@ module target_params #(
         case (a_pick)
             3'd0:    pick_a = rho_size[17:0];
             3'd1:    pick_a = {4'd0, rho_size[31:18]};
-            3'd2:    pick_a = f_rf_0;
+            3'd2:    pick_a = f_rf[17:0];
             3'd3:    pick_a = f_rf[35:18];
             3'd4:    pick_a = {14'd0, f_rf[39:36]};
             3'd5:    pick_a = {f_if[12:0], 5'd0};
@@ -196,10 +209,11 @@ module target_params #(
 
     reg [17:0] operand_a;
     reg [17:0] operand_b;
-    reg [35:0] product;
+    reg [70:0] placed;
+    reg [70:0] start_value;
 
     reg       issued, multiplied;
-    reg [1:0] issued_shift, multiplied_shift;
+    reg [1:0] issued_shift;
     reg       issued_sub, multiplied_sub;
     reg       issued_first, multiplied_first;
     reg       issued_last, multiplied_last;
@@ -207,11 +221,35 @@ module target_params #(
 
     wire subtract = sign_mode == 2'd1 || (sign_mode == 2'd2 && !negative) || (sign_mode == 2'd3 && negative);
 
+    // the product is placed at its shift and the start value chosen in the product stage,
+    // a cycle ahead of the accumulator
+    wire [11:0] rest_high;
+    wire [35:0] product = operand_a * operand_b;
+    reg  [70:0] shifted;
+    reg  [70:0] first_value;
+
+    always @* begin
+        case (issued_shift)
+            SH_0:    shifted = {35'd0, product};
+            SH_18:   shifted = {17'd0, product, 18'd0};
+            SH_36:   shifted = {product[34:0], 36'd0};
+            default: shifted = {product[16:0], 54'd0};
+        endcase
+        case (issued_quantity)
+            Q_TAU:   first_value = {11'd0, tau_snap};
+            Q_DELTA: first_value = {32'd0, 39'h7fffffffff};
+            Q_AMP:   first_value = {57'd0, 14'h2000};
+            Q_THETA: first_value = {16'd0, theta_high, 16'd0, 23'h7fffff};
+            default: first_value = {{11{rho[31]}}, rest_high, {16{rho[31]}}, rho};
+        endcase
+    end
+
     always @(posedge sys_clk or posedge sys_rst) begin
         if (sys_rst) begin
             operand_a           <= 18'd0;
             operand_b           <= 18'd0;
-            product             <= 36'd0;
+            placed              <= 71'd0;
+            start_value         <= 71'd0;
             issued              <= 1'b0;
             issued_shift        <= 2'd0;
             issued_sub          <= 1'b0;
@@ -219,7 +257,6 @@ module target_params #(
             issued_last         <= 1'b0;
             issued_quantity     <= 3'd0;
             multiplied          <= 1'b0;
-            multiplied_shift    <= 2'd0;
             multiplied_sub      <= 1'b0;
             multiplied_first    <= 1'b0;
             multiplied_last     <= 1'b0;
@@ -234,9 +271,9 @@ module target_params #(
             issued_last     <= last;
             issued_quantity <= quantity;
 
-            product             <= operand_a * operand_b;
-            multiplied          <= issued;
-            multiplied_shift    <= issued_shift;
+            placed              <= shifted;
+            start_value         <= first_value;
+            multiplied          <= issued && !cancelled;
             multiplied_sub      <= issued_sub;
             multiplied_first    <= issued_first;
             multiplied_last     <= issued_last;
@@ -245,29 +282,10 @@ module target_params #(
     end
 
     // accumulator, modulo 2**71
-    wire [11:0] rest_high;
     reg [70:0] accumulator;
-    reg [70:0] placed;
-    reg [70:0] start_value;
 
     // bit 54 of the theta sum takes the products that reach it with one bit only
     wire theta_bit = (f_rf[18] & factor[36]) ^ (f_rf[36] & factor[18]) ^ (f_if[31] & delay[0]) ^ (f_if[13] & delay[18]);
-
-    always @* begin
-        case (multiplied_shift)
-            SH_0:    placed = {35'd0, product};
-            SH_18:   placed = {17'd0, product, 18'd0};
-            SH_36:   placed = {product[34:0], 36'd0};
-            default: placed = {product[16:0], 54'd0};
-        endcase
-        case (multiplied_quantity)
-            Q_TAU:   start_value = {11'd0, tau_snap};
-            Q_DELTA: start_value = {32'd0, 39'h7fffffffff};
-            Q_AMP:   start_value = {57'd0, 14'h2000};
-            Q_THETA: start_value = {16'd0, theta_high, 16'd0, 23'h7fffff};
-            default: start_value = {{11{rho[31]}}, rest_high, {16{rho[31]}}, rho};
-        endcase
-    end
 
     // the restore span is read as signed: rho * span takes rho * 2**48 off a negative one
     assign rest_high = {12{rho[31]}} - (factor[47] ? rho[11:0] : 12'd0);
@@ -312,7 +330,7 @@ module target_params #(
                 delay_valid <= 1'b0;
             end
 
-            if (multiplied) begin
+            if (multiplied && !cancelled) begin
                 accumulator <= sum;
                 if (multiplied_last) begin
                     case (multiplied_quantity)

@@ -67,14 +67,14 @@ The row of the hop is read within those 7 cycles as follows.
      - ``EV_PULSE`` at the ``hold_off`` input, hop, exponent and ``live_bank`` taken
    * - 1
      - ``ht_rd_req`` raised with ``{live_bank, hop}``
-   * - 2 to 4
-     - ``ht_rd_ack`` with the row, at most three cycles after the request (:doc:`modules`, hop table read port), taps 0 to 11 registered
+   * - 3
+     - ``ht_rd_ack`` with the row, two cycles after the request because the equalizer always wins the grant (:doc:`modules`, hop table read port), taps 0 to 11 registered
    * - 6
      - last cycle in which an acknowledge still makes the switch
    * - 7
      - ``ho_tap_load``, sample ``le - GUARD`` and every later sample enter the equalizer with the new taps and exponent
 
-This leaves a margin of two cycles.
+This leaves a margin of three cycles.
 If the acknowledge has not come by cycle 6, the taps and exponent stay as they were, ``ho_row_late`` pulses in cycle 7, and ``pulse_history`` marks the pulse dropped and counts it in ``DROP_LATE``.
 The request is still held until its acknowledge, and the late row is discarded.
 

@@ -40,7 +40,7 @@ def pulse_train(rng, start, count, width=(27, 70), gap=(8, 40)):
     for _ in range(count):
         w = rng.randint(*width)
         pulses.append({"le": le, "te": le + w, "hop": rng.getrandbits(8), "bank": rng.getrandbits(1),
-                       "exp": rng.randint(0, 7), "lost": 0, "dropped": 0, "long": 0})
+                       "exp": rng.randint(0, 7), "lost": 0, "dropped": 0, "long": 0, "absent": 0})
         le = le + w + rng.randint(*gap)
     return pulses
 
@@ -65,15 +65,19 @@ def cases():
     out = []
 
     # nearest target, back-to-back echoes of different hops, window edges, the
-    # 24-bit wrap, a lost and a dropped entry, and one long pulse
+    # 24-bit wrap, a lost and a dropped entry, two pulses that the history did
+    # not enter, and one long pulse
     base = (1 << 24) * 5 - 3000
     rng, case = base_case("short", 11, base, 9000)
     case["sets"].append(target_set(0, 2, delay=100.3, ts0=base - 4000, rate=-31415, gain=23000, phase=0x1234))
     pulses = pulse_train(rng, base + 300, 40, width=(27, 60), gap=(8, 30))
     pulses[5]["lost"] = 1
     pulses[9]["dropped"] = 1
+    pulses[14]["absent"] = 1
+    pulses[27]["absent"] = 1
     last = pulses[-1]["te"] + 20
-    pulses.append({"le": last, "te": last + 2000, "hop": 7, "bank": 1, "exp": 3, "lost": 0, "dropped": 0, "long": 0})
+    pulses.append({"le": last, "te": last + 2000, "hop": 7, "bank": 1, "exp": 3, "lost": 0, "dropped": 0, "long": 0,
+                   "absent": 0})
     case["pulses"] = pulses
     out.append(case)
 
@@ -95,8 +99,8 @@ def cases():
     tau_at_le1 = 2000.5 + 0.001
     case["sets"].append(target_set(0, 2, tau0=delay_word(tau_at_le1) << 16, ts0=le1, rate=rho, gain=17000))
     case["pulses"] = [
-        {"le": le1, "te": le1 + 27, "hop": 3, "bank": 0, "exp": 2, "lost": 0, "dropped": 0, "long": 0},
-        {"le": le2, "te": le2 + 40, "hop": 200, "bank": 1, "exp": 5, "lost": 0, "dropped": 0, "long": 0},
+        {"le": le1, "te": le1 + 27, "hop": 3, "bank": 0, "exp": 2, "lost": 0, "dropped": 0, "long": 0, "absent": 0},
+        {"le": le2, "te": le2 + 40, "hop": 200, "bank": 1, "exp": 5, "lost": 0, "dropped": 0, "long": 0, "absent": 0},
     ] + pulse_train(rng, le2 + 200, 20, width=(27, 50), gap=(8, 60))
     out.append(case)
 
@@ -163,7 +167,7 @@ def write(case, directory):
             f.write(f"{row['f_rf']:010x}{row['f_if']:08x}{row['phase_cal']:04x}{row['gain_cal']:04x}\n")
     with open(os.path.join(directory, "pulses.hex"), "w") as f:
         for p in case["pulses"]:
-            flags = p["lost"] | (p["dropped"] << 1) | (p["long"] << 2)
+            flags = p["lost"] | (p["dropped"] << 1) | (p["long"] << 2) | (p["absent"] << 3)
             f.write(f"{p['le']:012x}{p['te']:012x}{p['hop']:02x}{p['bank']:x}{p['exp']:x}{flags:x}\n")
     with open(os.path.join(directory, "sets.hex"), "w") as f:
         for s in case["sets"]:

@@ -179,7 +179,7 @@ def check_case(directory):
 
     unplayed = 0
     for index, pulse in enumerate(case["pulses"]):
-        if index in played or pulse["dropped"] or not after_restore(pulse):
+        if index in played or pulse["dropped"] or pulse["absent"] or not after_restore(pulse):
             continue
         s = state_at(pulse["le"])
         if s is None or not s["enable"]:

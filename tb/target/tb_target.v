@@ -73,8 +73,50 @@ module tb_target;
     wire         echo_leaving;
     wire [31:0]  cnt_echoes, cnt_late, cnt_dropped, cnt_jump, cnt_omitted;
 
+    // pulse events on the crossing word, in the cycle of the sample le + 33
+    integer     evented = 0;
+    reg  [47:0] x_le, x_te;
+    reg  [7:0]  x_hop;
+    reg  [3:0]  x_bank, x_exp, x_flags;
+    reg         xs_valid;
+    reg  [77:0] xs_word;
+    reg         ht_live_bank;
+
+    always @(*) begin
+        xs_valid     = ts_running;
+        xs_word      = 78'd0;
+        ht_live_bank = 1'b0;
+        if (evented < n_pulses) begin
+            {x_le, x_te, x_hop, x_bank, x_exp, x_flags} = pulse_mem[evented];
+            ht_live_bank = x_bank[0];
+            if (ts_running && ts_now == x_le + 48'd33) begin
+                xs_word[37:36] = 2'd1;
+                xs_word[45:38] = x_hop;
+                xs_word[48:46] = x_exp[2:0];
+            end
+        end
+    end
+
+    always @(posedge sys_clk)
+        if (xs_word[37:36] == 2'd1)
+            evented <= evented + 1;
+
+    function integer skip_events;
+        input [47:0] stamp;
+        integer k3;
+        begin
+            skip_events = n_pulses;
+            for (k3 = n_pulses - 1; k3 >= 0; k3 = k3 - 1) begin
+                {x_le, x_te, x_hop, x_bank, x_exp, x_flags} = pulse_mem[k3];
+                if (x_le + 48'd33 >= stamp)
+                    skip_events = k3;
+            end
+        end
+    endfunction
+
     target_channel dut (
         .sys_clk (sys_clk), .sys_rst (sys_rst), .ts_now (ts_now),
+        .xs_valid (xs_valid), .xs_word (xs_word), .ht_live_bank (ht_live_bank),
         .tp_valid (tp_valid), .tp_mode (tp_mode), .tp_tau0 (tp_tau0), .tp_ts0 (tp_ts0),
         .tp_rate (tp_rate), .tp_gain (tp_gain), .tp_phase (tp_phase), .tp_enable (tp_enable),
         .tp_loaded (tp_loaded), .tp_take (tp_take), .tp_run_tau0 (tp_run_tau0), .tp_run_ts0 (tp_run_ts0),
@@ -169,7 +211,10 @@ module tb_target;
     always @(posedge sys_clk) begin
         if (ts_running && created < n_pulses) begin
             {p_le, p_te, p_hop, p_bank, p_exp, p_flags} = pulse_mem[created];
-            if (ts_now == p_le + 48'd33 + history_delay) begin
+            if (ts_now == p_le + 48'd33 + history_delay && p_flags[3]) begin
+                created = created + 1;
+                closed  = closed + 1;
+            end else if (ts_now == p_le + 48'd33 + history_delay) begin
                 entry = 72'd0;
                 entry[23:0]  = p_le[23:0];
                 entry[48:41] = p_hop;
@@ -397,6 +442,7 @@ module tb_target;
                 ph_open    <= 1'b0;
                 created    = skip_to(ts_now + outage);
                 closed     = created;
+                evented    <= skip_events(ts_now + outage);
                 @(posedge sys_clk);
                 tp_mode   <= 2'd2;
                 tp_tau0   <= run_tau0;

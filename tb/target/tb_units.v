@@ -33,7 +33,7 @@ module tb_units;
     reg [17:0] read_phase, read_cos, read_sin;
 
     // parameter engine
-    reg         start_echo = 1'b0, start_restore = 1'b0, row_ack = 1'b0;
+    reg         start_echo = 1'b0, start_restore = 1'b0, row_ready = 1'b0;
     reg  [23:0] age;
     reg  [47:0] span;
     reg  [59:0] tau_snap;
@@ -53,11 +53,11 @@ module tb_units;
 
     target_params #(.LATENCY(22)) params (
         .sys_clk (sys_clk), .sys_rst (sys_rst),
-        .start_echo (start_echo), .start_restore (start_restore),
+        .start_echo (start_echo), .start_restore (start_restore), .cancel (1'b0),
         .age (age), .span (span), .tau_snap (tau_snap), .rho (rho), .rho_size (rho_size),
         .gain (gain), .phase (tp_phase),
-        .row_ack (row_ack), .row_f_rf (row_ack ? f_rf : 40'hx), .row_f_if (row_ack ? f_if : 32'hx),
-        .row_phase_cal (row_ack ? phase_cal : 16'hx), .row_gain_cal (row_ack ? gain_cal : 16'hx),
+        .row_ready (row_ready), .row_f_rf (row_ready ? f_rf : 40'hx), .row_f_if (row_ready ? f_if : 32'hx),
+        .row_phase_cal (row_ready ? phase_cal : 16'hx), .row_gain_cal (row_ready ? gain_cal : 16'hx),
         .delay_valid (delay_valid), .delay (delay), .lag (lag), .done (done), .amp_done (amp_done),
         .theta_p (theta_p), .delta (delta), .amp (amp), .restore_sum (restore_sum)
     );
@@ -119,7 +119,8 @@ module tb_units;
                 check(cos_out == want_cos[k] && sin_out == want_sin[k], "phasor");
         end
 
-        // parameter engine: echo sets with the row late or in the first cycle, then a restore
+        // parameter engine: echo sets with the row before the start, late or in the first cycle,
+        // taken away once the phase is out, then a restore
         file = $fopen({dir_name, "/params.hex"}, "r");
         k = 0;
         while (!$feof(file)) begin
@@ -127,15 +128,18 @@ module tb_units;
                              f_rf, f_if, phase_cal, gain_cal, gain, tp_phase, rho, age, tau_snap, span,
                              want_d, want_lag, want_theta, want_delta, want_amp, want_restore);
             if (status == 16) begin
-                row_wait = k % 12;
+                row_wait = k % 13 - 1;
+                @(posedge sys_clk);
+                if (row_wait < 0)
+                    row_ready <= 1'b1;
                 @(posedge sys_clk);
                 start_echo <= 1'b1;
                 @(posedge sys_clk);
                 start_echo <= 1'b0;
-                repeat (row_wait) @(posedge sys_clk);
-                row_ack <= 1'b1;
-                @(posedge sys_clk);
-                row_ack <= 1'b0;
+                if (row_wait >= 0) begin
+                    repeat (row_wait) @(posedge sys_clk);
+                    row_ready <= 1'b1;
+                end
                 guard_count = 0;
                 #1;
                 while (!done && guard_count < 200) begin
@@ -147,6 +151,7 @@ module tb_units;
                 check(delay == want_d && lag == want_lag, "delay");
                 check(theta_p == want_theta, "theta_p");
                 check(delta == want_delta, "delta");
+                row_ready <= 1'b0;
                 guard_count = 0;
                 while (!amp_done && guard_count < 20) begin
                     @(posedge sys_clk);
