@@ -203,10 +203,12 @@ The requests are packed with the equalizer in bit 0 and target ``i`` in bit ``i 
    input  [7:0]   tgt_active;
    input  [367:0] tgt_read_word;   // target i in bits 46 i + 45 .. 46 i
 
-One request is granted per cycle and acknowledged in the next cycle.
-The equalizer always wins, so its row arrives one cycle after its request.
+One request is granted per cycle.
+The grant is registered and selects the row address in the next cycle, so the row comes with the acknowledge two cycles after the grant, and no request reaches the block RAM address in the cycle in which it is raised.
+The equalizer always wins, so its row arrives two cycles after its request.
 The targets are served in round-robin order behind it, and a readback of the shadow bank for the PC comes last.
-Because the equalizer asks at most once per pulse, a target waits behind at most seven other targets and one equalizer grant, so its row arrives at most nine cycles after its request.
+Because the equalizer asks at most once per pulse, a target waits behind at most seven other targets and one equalizer grant, so its row arrives at most ten cycles after its request.
+The target channels also take the crossing word (``xs_valid``, ``xs_word``) and ``ht_live_bank``, so a channel asks for the row of a new pulse's hop when its ``EV_PULSE`` word leaves the crossing, without waiting for the pulse history.
 A readback for the PC waits while any client asks, which is bounded because every client asks at most once per pulse.
 
 Delay stream
