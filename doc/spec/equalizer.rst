@@ -100,7 +100,7 @@ An event replaces a switch that is still pending, so an ``EV_PULSE`` up to 6 wor
 If the restore's request is still waiting for its acknowledge, the address changes to the new row and the next acknowledge, which is for the old address, is ignored.
 The request stays up and is acknowledged again with the new row.
 An acknowledge in the cycle of the new event still belongs to the old request and ends it, and the new request follows.
-The hop table answers the equalizer one cycle after a request, so only an ``EV_PULSE`` in the word after the restore word meets a waiting request, and its row arrives in cycle 3, in time for its switch.
+The hop table answers the equalizer two cycles after a request, so an ``EV_PULSE`` one or two words after the restore word can meet a waiting request, and its row then arrives in cycle 5 at the latest, in time for its switch.
 Two ``EV_PULSE`` words are at least 35 words apart, so they never meet in this way.
 
 Equalizer and storage scaling
