@@ -6,13 +6,13 @@ const
   CREDITS    : 2;    -- read requests in flight
   WQ_DEPTH   : 2;
   RQ_DEPTH   : 2;
-  PIPE       : 7;    -- decision to return push, sram_clk cycles
-  CAPTURE    : 4;    -- pipe stage that samples the dq input register
+  PIPE       : 8;    -- decision to return push, sram_clk cycles
+  CAPTURE    : 5;    -- pipe stage that samples the dq input register
   BURST      : 2;
   TURN       : 5;    -- first write decision after a read decision
   TURN_RESET : 1;    -- cycles since the last read assumed after a reset
   LAG_MAX    : 2;    -- words the read pointer may trail the newest word
-  IN_FLIGHT  : 6;    -- words lost at a close: fifo, write queue, command and i/o registers
+  IN_FLIGHT  : 7;    -- words lost at a close: fifo, write queue, command, bus and i/o registers
   SLOTS      : 4;
   RESETS     : 1;    -- domain resets along one path, either domain
   FAULTS     : 0;    -- 1 injects one lost or repeated return word instead
@@ -51,9 +51,13 @@ type
     rd_saw    : boolean;
   end;
 
+  -- a read is sorted as it enters the read queue: queued if its word is in
+  -- the write queue then, pinning if it was there before this cycle's write
   request_t : record
     marker : boolean;
     tag    : tag_t;
+    pin    : boolean;
+    queued : boolean;
   end;
 
   command_t : record
@@ -112,6 +116,7 @@ var
   burst    : 0..BURST;
   since_rd : 1..TURN;
   cmdreg   : command_t;
+  busreg   : command_t;
   ioreg    : command_t;
   pipe     : array [0..PIPE-1] of stage_t;
   byp      : stage_t;
@@ -298,6 +303,15 @@ begin
   return wq_n > 0 & span(wq[0].wtag, t) >= 1 & span(wq[0].wtag, t) <= wq_n;
 end;
 
+-- no write leaves while a pinning read waits in the read queue
+function pinned() : boolean;
+begin
+  for i := 0 to RQ_DEPTH-1 do
+    if i < rq_n & rq[i].pin then return true; endif;
+  endfor;
+  return false;
+end;
+
 procedure device_edge();
 var a : addr_t;
 begin
@@ -345,6 +359,7 @@ var
   push_pipe   : boolean;
   head        : entry_t;
   pop_ok      : boolean;
+  pin_now     : boolean;
 begin
   device_edge();
   fifo_reader_clock(cmd);
@@ -352,7 +367,7 @@ begin
 
   if sram_rst then
     sram_rst_saw := true;
-    ioreg := cmdreg;
+    ioreg := busreg;
     bus_shift();
     return;
   endif;
@@ -363,13 +378,26 @@ begin
   if !run_w then flush_writes(); endif;
   if !run_r then flush_reads(); endif;
 
+  -- a read of the fifo head would pin on the write queue as it is before
+  -- this cycle's write, counting the entry's own write
+  pin_now := false;
+  if run_w & fifo_ready(cmd) then
+    head := cmd.e[0];
+    if head.read & !head.marker then
+      pin_now := in_wq(head.rtag);
+      if head.write then
+        if head.rtag = head.wtag then pin_now := true; endif;
+      endif;
+    endif;
+  endif;
+
   -- scheduler on the registered queues
   clear_command(decision);
   do_write := false;
   do_read := false;
-  head_bypass := rq_n > 0 & (rq[0].marker | in_wq(rq[0].tag));
+  head_bypass := rq_n > 0 & (rq[0].marker | rq[0].queued);
   want_read := rq_n > 0 & !head_bypass;
-  have_write := wq_n > 0;
+  have_write := wq_n > 0 & !pinned();
 
   -- a bypass with data waits until no device read is in flight, so returns
   -- stay in order; meanwhile no write leaves, so the word stays queued
@@ -381,7 +409,7 @@ begin
 
   if mode_wr then
     if have_write & (burst < BURST | !want_read) then
-      do_write := since_rd >= TURN & !bypass_wait;
+      do_write := since_rd >= TURN;
     elsif want_read then
       mode_wr := false;
       burst := 0;
@@ -393,7 +421,7 @@ begin
     elsif have_write then
       mode_wr := true;
       burst := 0;
-      do_write := since_rd >= TURN & !bypass_wait;
+      do_write := since_rd >= TURN;
     endif;
   endif;
 
@@ -417,6 +445,7 @@ begin
     entry.device := false;
     entry.marker := rq[0].marker;
     if !rq[0].marker then
+      assert in_wq(rq[0].tag) "a queued read's word left the write queue";
       idx := span(wq[0].wtag, rq[0].tag) - 1;
       entry.tag := rq[0].tag;
       entry.data := wq[idx].wtag;
@@ -502,15 +531,21 @@ begin
       endif;
       if head.read & run_r then
         rq[rq_n].marker := head.marker;
-        if !head.marker then rq[rq_n].tag := head.rtag; endif;
+        rq[rq_n].pin := pin_now;
+        rq[rq_n].queued := false;
+        if !head.marker then
+          rq[rq_n].tag := head.rtag;
+          rq[rq_n].queued := in_wq(head.rtag);
+        endif;
         rq_n := rq_n + 1;
       endif;
       fifo_pop(cmd);
     endif;
   endif;
 
-  -- command and i/o registers
-  ioreg := cmdreg;
+  -- command, bus and i/o registers
+  ioreg := busreg;
+  busreg := cmdreg;
   cmdreg := decision;
   if decision.op = RD then
     since_rd := 1;
@@ -554,6 +589,8 @@ begin
   age_stage(byp);
   age(cmdreg.tag);
   age(cmdreg.data);
+  age(busreg.tag);
+  age(busreg.data);
   age(ioreg.tag);
   age(ioreg.data);
   for i := 0 to SLOTS-1 do age(bus[i].data); endfor;
@@ -718,6 +755,7 @@ begin
   burst := 0;
   since_rd := TURN_RESET;
   clear_command(cmdreg);
+  clear_command(busreg);
 end;
 
 startstate
@@ -847,7 +885,7 @@ rule "return watchdog"
   faulted & !sys_rst & started & (outstanding > 0 & !need_marker | wait_marker)
   & cmd.wr_open & ret.rd_open & cmd.n = 0 & rq_n = 0 & ret.n = 0 & !byp.valid
   & !pipe[0].valid & !pipe[1].valid & !pipe[2].valid & !pipe[3].valid
-  & !pipe[4].valid & !pipe[5].valid & !pipe[6].valid
+  & !pipe[4].valid & !pipe[5].valid & !pipe[6].valid & !pipe[7].valid
 ==>
 begin
   need_marker := true;
@@ -862,7 +900,7 @@ invariant "credits match the requests in flight"
       + rq_n + (byp.valid ? 1 : 0) + ret.n
       + (pipe[0].valid ? 1 : 0) + (pipe[1].valid ? 1 : 0) + (pipe[2].valid ? 1 : 0)
       + (pipe[3].valid ? 1 : 0) + (pipe[4].valid ? 1 : 0) + (pipe[5].valid ? 1 : 0)
-      + (pipe[6].valid ? 1 : 0);
+      + (pipe[6].valid ? 1 : 0) + (pipe[7].valid ? 1 : 0);
 
 invariant "write queue tags are consecutive"
   wq_n < 2 | wq[1].wtag = inc(wq[0].wtag);

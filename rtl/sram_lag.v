@@ -86,6 +86,9 @@ module sram_lag #(
     // three register stages, since the targets move slowly
     reg  [23:0] centre, near_refill;
     reg         centre_any;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [24:0] span_sum = {1'b0, found_min} + {1'b0, found_max};
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [23:0] centred = centre - 24'd512;
     wire [23:0] full_refill = head_lag + 24'd1023;
 
@@ -96,7 +99,7 @@ module sram_lag #(
             head_lag <= 24'd0;
             restart_lag <= 24'd0;
         end else begin
-            centre <= found_min + ((found_max - found_min) >> 1);
+            centre <= span_sum[24:1];
             near_refill <= found_max + BELOW;
             centre_any <= found_any;
             head_lag <= !centre_any || centre < 24'd512 ? 24'd0

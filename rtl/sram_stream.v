@@ -24,7 +24,7 @@ module sram_stream #(
 
     // command fifo, write side
     output wire                 cmd_wr_en,
-    output wire [114:0]         cmd_wr_data,
+    output wire [118:0]         cmd_wr_data,
     input  wire                 cmd_wr_full,
     input  wire                 cmd_wr_open,
 
@@ -36,7 +36,7 @@ module sram_stream #(
 
     // fine buffers
     output reg                  fb_valid,
-    output reg  [45:0]          fb_word_index,
+    output wire [45:0]          fb_word_index,
     output reg  [71:0]          fb_data,
     output reg  [45:0]          fb_head,
     output reg  [10:0]          fb_fill,
@@ -64,31 +64,8 @@ module sram_stream #(
     // The lane is the timestamp modulo 3, from a residue taken two cycles
     // earlier, because the crossing can open on any lane. A word whose first
     // lanes came before st_valid rose is not written.
-    // residue of six 2-bit digits; 4 is 1 modulo 3
-    function [1:0] residue3;
-        input [11:0] digits;
-        integer k;
-        reg [4:0] sum;
-        begin
-            sum = 5'd0;
-            for (k = 0; k < 6; k = k + 1)
-                sum = sum + {3'd0, digits[2*k +: 2]};
-            sum = {3'd0, sum[1:0]} + {3'd0, sum[3:2]} + {4'd0, sum[4]};
-            sum = {3'd0, sum[1:0]} + {4'd0, sum[2]};
-            sum = {3'd0, sum[1:0]} + {4'd0, sum[2]};
-            residue3 = sum[1:0] == 2'd3 ? 2'd0 : sum[1:0];
-        end
-    endfunction
-
-    reg  [7:0]  ts_parts;
     reg  [1:0]  ts_rest;
     wire [1:0]  lane_now = ts_rest == 2'd0 ? 2'd2 : ts_rest - 2'd1;
-
-    always @(posedge clk) begin
-        ts_parts <= {residue3(st_ts[47:36]), residue3(st_ts[35:24]),
-                     residue3(st_ts[23:12]), residue3(st_ts[11:0])};
-        ts_rest <= residue3({4'd0, ts_parts});
-    end
 
     reg  [23:0] sample0, sample1;
     reg         word_valid;
@@ -114,19 +91,78 @@ module sram_stream #(
         word_data <= {st_sample, sample1, sample0};
     end
 
-    // word index ts/3 of the lane-0 sample, exact for a multiple of 3: -ts * 0x155..5 mod 2^46
-    reg  [45:0] div_a, div_b, word_w;
-    wire [45:0] div_x  = st_ts[45:0];
-    wire [45:0] div_y1 = div_x + (div_x << 2);
-    wire [45:0] div_y2 = div_y1 + (div_y1 << 4);
-    wire [45:0] div_y3 = div_a + (div_a << 8);
-    wire [45:0] div_y4 = div_y3 + (div_y3 << 16);
-    wire [45:0] div_y5 = div_b + (div_b << 32);
+    // Word index ts/3 of the lane-0 sample by long division in 2-bit digits,
+    // most significant first, kept modulo 2^46. 4 is 1 modulo 3, so the rest
+    // before a digit is the sum of the digits above it modulo 3; those sums
+    // come from a prefix network, and the last one is the lane residue.
+    function [1:0] mod3_sum;
+        input [1:0] x, y;
+        reg [2:0] t;
+        begin
+            t = {1'b0, x} + {1'b0, y};
+            mod3_sum = t >= 3'd6 ? t[1:0] - 2'd2 : t >= 3'd3 ? t[1:0] - 2'd3 : t[1:0];
+        end
+    endfunction
+
+    function [1:0] div3_digit;
+        input [1:0] rest;
+        input [1:0] digit;
+        reg [3:0] v;
+        begin
+            v = {rest, 2'b00} + {2'b00, digit};
+            div3_digit = v >= 4'd9 ? 2'd3 : v >= 4'd6 ? 2'd2 : v >= 4'd3 ? 2'd1 : 2'd0;
+        end
+    endfunction
+
+    // Digit j is timestamp bits 47 - 2j .. 46 - 2j, and prefix[j] is the sum
+    // of digits 0 .. j. The first three levels run on st_ts and give the sums
+    // within blocks of 8 digits; the last two run on the registered sums.
+    reg  [1:0]  in_block [0:23];
+    reg  [1:0]  in_block_next [0:23];
+    reg  [1:0]  block_sum [0:23];
+    reg  [1:0]  prefix [0:23];
+    reg  [1:0]  prefix_next [0:23];
+    reg  [1:0]  rest_above [0:22];
+    reg  [45:0] ts_early, ts_digits;
+    reg  [45:0] quotient;
+    reg  [45:0] word_w;
+    integer     j, span, k, width, d;
+
+    always @(*) begin
+        for (j = 0; j < 24; j = j + 1)
+            in_block[j] = st_ts[46 - 2*j +: 2] == 2'd3 ? 2'd0 : st_ts[46 - 2*j +: 2];
+        for (span = 1; span < 8; span = span * 2) begin
+            for (j = 0; j < 24; j = j + 1)
+                in_block_next[j] = (j & span) != 0 ? mod3_sum(in_block[j], in_block[(j & ~(span - 1)) - 1])
+                                                   : in_block[j];
+            for (j = 0; j < 24; j = j + 1)
+                in_block[j] = in_block_next[j];
+        end
+    end
+
+    always @(*) begin
+        for (k = 0; k < 24; k = k + 1)
+            prefix[k] = block_sum[k];
+        for (width = 8; width < 24; width = width * 2) begin
+            for (k = 0; k < 24; k = k + 1)
+                prefix_next[k] = (k & width) != 0 ? mod3_sum(prefix[k], prefix[(k & ~(width - 1)) - 1])
+                                                  : prefix[k];
+            for (k = 0; k < 24; k = k + 1)
+                prefix[k] = prefix_next[k];
+        end
+        for (k = 1; k < 24; k = k + 1)
+            quotient[46 - 2*k +: 2] = div3_digit(rest_above[k - 1], ts_digits[46 - 2*k +: 2]);
+    end
 
     always @(posedge clk) begin
-        div_a <= div_y2;
-        div_b <= div_y4;
-        word_w <= ~div_y5 + 46'd1;
+        for (d = 0; d < 24; d = d + 1)
+            block_sum[d] <= in_block[d];
+        ts_early <= st_ts[45:0];
+        ts_digits <= ts_early;
+        for (d = 0; d < 23; d = d + 1)
+            rest_above[d] <= prefix[d];
+        ts_rest <= prefix[23];
+        word_w <= quotient;
         if (word_valid)
             newest_w <= word_w;
     end
@@ -134,11 +170,14 @@ module sram_stream #(
     // read stream state; next_req and the newest word as 24-bit low parts
     reg  [23:0] next_req;
     reg  [5:0]  outstanding;
+    reg         outstanding_any;
     reg         started;
     reg         need_marker;
     reg         wait_marker;
     reg         restart_jump;
     reg  [9:0]  watchdog;
+    // the watchdog is cleared a cycle after a return, an idle cycle or a restart
+    reg         watch_clear;
 
     wire running = cmd_wr_open && ret_rd_open;
     wire quiet = !need_marker && !wait_marker;
@@ -188,30 +227,57 @@ module sram_stream #(
     wire word_taken = pushed && word_valid;
     wire word_refused = word_valid && !pushed;
 
-    // entry {write, wtag, wdata, read, marker, rtag}
-    assign cmd_wr_data = {word_valid, word_w[19:0], word_data, want_read || send_marker,
-                          !want_read, next_req[19:0]};
+    // A read names the word it needs also by how far it lies back from the
+    // entry's own write, or from the last word pushed, so that the sram_clk
+    // side finds it in its write queue without comparing word indices. A
+    // write that does not follow the last word pushed is marked as a break.
+    reg  [23:0] last_pushed, pushed_next;
+    wire [23:0] back = (word_valid ? word_w[23:0] : last_pushed) - next_req;
+    wire        back_far = back[23:4] != 20'd0;
+    wire        word_break = word_w[23:0] != pushed_next;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            last_pushed <= 24'd0;
+            pushed_next <= 24'd0;
+        end else if (word_taken) begin
+            last_pushed <= word_w[23:0];
+            pushed_next <= word_w[23:0] + 24'd1;
+        end
+    end
+
+    // entry {write, wtag, wdata, break, read, marker, rtag, far, back}
+    assign cmd_wr_data = {word_valid, word_w[18:0], word_data, word_break, want_read || send_marker,
+                          !want_read, next_req[18:0], back_far, back[3:0]};
 
     // return check against the word after the head, on a registered copy of
     // the fifo's output
     reg         ret_valid;
-    reg  [80:0] ret_word;
-    wire        ret_marker = ret_word[80];
-    wire [7:0]  ret_tag    = ret_word[79:72];
+    reg  [72:0] ret_word;
+    wire        ret_marker = ret_word[72];
     wire [71:0] ret_data   = ret_word[71:0];
-    reg  [45:0] expected;
+    // fb_head + 1, low bits only for the tag check
+    reg  [7:0]  expected_tag;
+    wire [45:0] head_next = fb_head + 46'd1;
 
     assign ret_rd_en = running && !ret_rd_empty;
 
+    // The tag is compared as the word leaves the fifo, against each value
+    // that expected_tag can take in the next cycle.
+    reg         tag_same, tag_next, tag_restart;
+    reg         took_good, took_restart;
+    wire        tag_match = took_restart ? tag_restart : took_good ? tag_next : tag_same;
+
     always @(posedge clk) begin
         ret_valid <= !rst && ret_rd_en;
-        ret_word <= ret_rd_data;
+        ret_word <= {ret_rd_data[80], ret_rd_data[71:0]};
     end
 
-    wire got = ret_valid && running;
+    // A word read while both fifos were open is checked even if one closed
+    // since; the close then restarts the stream as usual.
+    wire got = ret_valid;
     wire got_marker = got && ret_marker && wait_marker;
-    wire got_good   = got && !ret_marker && quiet && outstanding != 6'd0
-                      && ret_tag == expected[7:0];
+    wire got_good   = got && !ret_marker && quiet && outstanding_any && tag_match;
     wire got_wrong  = got && quiet && !got_good;
 
     wire credit_ok_n = outstanding < CREDIT_LIMIT || got_good;
@@ -229,12 +295,23 @@ module sram_stream #(
     wire jump_now    = started && quiet && running && jump_due;
 
     wire timed_out = watchdog == WATCHDOG_LIMIT;
+    wire fire = timed_out && !got && !watch_clear;
 
-    // restart position: the first word to read, registered every cycle
-    reg  [45:0] restart_at;
+    // restart position: the first word to read and the head below it,
+    // registered every cycle
+    reg  [23:0] restart_at;
+    reg  [45:0] restart_before;
 
-    always @(posedge clk)
-        restart_at <= newest_w - {22'd0, restart_lag};
+    always @(posedge clk) begin
+        restart_at <= newest_w[23:0] - restart_lag;
+        restart_before <= newest_w + ~{22'd0, restart_lag};
+    end
+
+    always @(posedge clk) begin
+        tag_same <= ret_rd_data[79:72] == expected_tag;
+        tag_next <= ret_rd_data[79:72] == expected_tag + 8'd1;
+        tag_restart <= ret_rd_data[79:72] == restart_at[7:0];
+    end
 
     always @(*) begin
         outstanding_next = outstanding + {5'd0, request_now} - {5'd0, got_good};
@@ -242,16 +319,20 @@ module sram_stream #(
             outstanding_next = 6'd0;
     end
 
-    // the data registers load every cycle, fb_valid qualifies them
-    always @(posedge clk) begin
-        fb_word_index <= expected;
+    // the data register loads every cycle, fb_valid qualifies it; the word
+    // sent is the new head
+    assign fb_word_index = fb_head;
+
+    always @(posedge clk)
         fb_data <= ret_data;
-    end
 
     always @(posedge clk) begin
         if (rst) begin
             next_req <= 24'd0;
             outstanding <= 6'd0;
+            outstanding_any <= 1'b0;
+            took_good <= 1'b0;
+            took_restart <= 1'b0;
             plan <= 1'b0;
             jump_due <= 1'b0;
             restarted <= 1'b0;
@@ -260,9 +341,10 @@ module sram_stream #(
             wait_marker <= 1'b0;
             restart_jump <= 1'b0;
             watchdog <= 10'd0;
+            watch_clear <= 1'b1;
             fb_valid <= 1'b0;
             fb_head <= 46'd0;
-            expected <= 46'd1;
+            expected_tag <= 8'd1;
             fb_fill <= 11'd0;
             sts_words_read <= 32'd0;
             sts_tag_errors <= 16'd0;
@@ -273,6 +355,10 @@ module sram_stream #(
             if (request_now)
                 next_req <= next_req + 24'd1;
             outstanding <= outstanding_next;
+            outstanding_any <= !marker_sent && running
+                               && (request_now || outstanding_any && !(got_good && outstanding == 6'd1));
+            took_good <= got_good;
+            took_restart <= got_marker && restart_jump;
             restarted <= got_marker;
             jump_due <= (jump_ahead || jump_behind || jump_stale) && !got_marker && !restarted;
             plan <= (request_now ? stock_ok_i && head_ok_i && credit_ok_i
@@ -280,24 +366,25 @@ module sram_stream #(
 
             if (got_good) begin
                 fb_valid <= 1'b1;
-                fb_head <= expected;
-                expected <= expected + 46'd1;
+                fb_head <= head_next;
+                expected_tag <= expected_tag + 8'd1;
                 if (!fb_fill[10])
                     fb_fill <= fb_fill + 11'd1;
                 sts_words_read <= sts_words_read + 32'd1;
             end
 
-            if (got || !(outstanding != 6'd0 || wait_marker))
+            watch_clear <= got || !(outstanding_any || wait_marker) || got_wrong || fire
+                           || !running;
+            if (watch_clear)
                 watchdog <= 10'd0;
             else if (!timed_out)
                 watchdog <= watchdog + 10'd1;
 
             // restart through a marker: every word ahead of it is stale
-            if (got_wrong || (timed_out && !got)) begin
+            if (got_wrong || fire) begin
                 sts_tag_errors <= sts_tag_errors + 16'd1;
                 need_marker <= 1'b1;
                 wait_marker <= 1'b0;
-                watchdog <= 10'd0;
             end
             if (marker_sent) begin
                 need_marker <= 1'b0;
@@ -307,12 +394,12 @@ module sram_stream #(
                 wait_marker <= 1'b0;
                 restart_jump <= 1'b0;
                 if (restart_jump) begin
-                    next_req <= restart_at[23:0];
-                    fb_head <= restart_at - 46'd1;
-                    expected <= restart_at;
+                    next_req <= restart_at;
+                    fb_head <= restart_before;
+                    expected_tag <= restart_at[7:0];
                     fb_fill <= 11'd0;
                 end else
-                    next_req <= expected[23:0];
+                    next_req <= head_next[23:0];
             end
             if (jump_now) begin
                 restart_jump <= 1'b1;
@@ -330,7 +417,6 @@ module sram_stream #(
             if (!running) begin
                 wait_marker <= 1'b0;
                 need_marker <= started || word_valid;
-                watchdog <= 10'd0;
                 fb_fill <= 11'd0;
             end
         end

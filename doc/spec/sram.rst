@@ -4,7 +4,10 @@ Coarse-delay SRAM controller
 ``sram_delay`` writes the stored stream into two external 512K x 36 pipelined synchronous SRAMs and reads it back as a stream of words for the eight fine buffers.
 The ``sys_clk`` side packs samples into words, keeps the read stream at the lag that the targets need and checks every word that comes back.
 The ``sram_clk`` side queues writes and reads, schedules them on the shared bus in bursts, and serves a read of a word that is still queued from the write queue.
-Two dual-clock FIFOs of the common library join the sides.
+Two dual-clock FIFOs join the sides, the command FIFO of the common library and a return FIFO in ``sram_delay``.
+The return FIFO has the library's Gray pointers and joint reset.
+``sram_ctrl`` announces each word a cycle ahead, so the FIFO decides then and writes its RAM with a registered enable for each of its two banks of 16.
+A word that a full FIFO would refuse is refused a cycle early, and the pointer moves only for a word that comes.
 The signals at the fine buffers and targets are defined under "Delay stream" in :doc:`modules`, and the storage word and its address under "Storage word" in :doc:`datapath`.
 
 .. list-table::
@@ -33,31 +36,42 @@ Words and tags
 --------------
 
 Word ``w`` holds the samples of timestamps ``3w`` to ``3w + 2``.
-Its index is computed from the timestamp of its first sample as ``-ts * 0x1555_5555_5555 mod 2^46``, which equals ``ts / 3`` for every multiple of 3, in a three-stage pipeline of six additions.
-The index is 46 bits wide, so it is kept modulo ``2^46``, and a timestamp that is not a multiple of 3 in the first lane would give a wrong index that nothing detects.
-The packer therefore places every sample in lane ``ts mod 3``, taken from a residue of ``st_ts`` computed two cycles earlier, because the crossing can open and ``st_valid`` rise on any lane.
+Its index is the quotient of the timestamp of its first sample by 3, kept modulo ``2^46``.
+The division is done in 2-bit digits, most significant first.
+Because 4 is 1 modulo 3, the remainder before a digit is the sum of the digits above it modulo 3, so a prefix network over the 24 digits gives every remainder in one cycle and each quotient digit follows from its remainder and its digit.
+The first three levels of the network run on ``st_ts`` and give the sums within blocks of 8 digits, the last two run on those sums in the next cycle, and the quotient digits are formed in the third.
+The last prefix is ``ts mod 3``, two cycles after ``st_ts``, and the packer places every sample in that lane, because the crossing can open and ``st_valid`` rise on any lane.
 A word is written only when its three samples are valid, so the one or two samples before the first lane 0 after a rise of ``st_valid`` are not written.
 
 Every word carries its index through both FIFOs.
-The command word carries the low 20 bits (the device address is the low 19), and the return word the low 8 bits, which the ``sys_clk`` side compares with the word it expects next.
+The command word carries the low 19 bits, which are the device address, and the return word the low 8 bits, which the ``sys_clk`` side compares with the word it expects next.
+A read also carries how far its word lies back from the write of the same entry, or from the last word pushed when the entry has none.
+The ``sram_clk`` side finds a queued word from that distance, so it compares no word indices.
+A write whose index does not follow the last word pushed is marked as a break.
 
 .. list-table:: Command FIFO word, 16 entries
    :header-rows: 1
 
    * - Bits
      - Field
-   * - 114
+   * - 118
      - write valid
-   * - 113:94
-     - write tag, word index bits 19:0
-   * - 93:22
+   * - 117:99
+     - write tag, word index bits 18:0
+   * - 98:27
      - write data, the storage word
-   * - 21
+   * - 26
+     - break, the write does not follow the last word pushed
+   * - 25
      - read valid
-   * - 20
+   * - 24
      - restart marker (a read that returns no data)
-   * - 19:0
-     - read tag, word index bits 19:0
+   * - 23:5
+     - read tag, word index bits 18:0
+   * - 4
+     - far, the read word lies 16 or more words back, or ahead
+   * - 3:0
+     - back, words from the reference write to the read word
 
 .. list-table:: Return FIFO word, 32 entries
    :header-rows: 1
@@ -79,14 +93,16 @@ Read stream
 
 The stream requests words in order from ``next_req`` and expects them back in the same order.
 At most 24 requests are in flight, which together with one marker leaves 7 of the 32 return entries for the delay with which the write side of the FIFO sees entries read.
-The output of the return FIFO is registered before it is checked.
+The output of the return FIFO is registered before it is checked, and its tag is compared as it leaves the FIFO with each value that the expected tag can take in the next cycle.
 A returned word is sent to the fine buffers only if it is not a marker, a request is outstanding, and its tag matches the word after ``fb_head``.
 Any other word counts as a tag error and starts a restart.
 
 A restart sends a marker through the same path as the reads and discards every returned word until the marker comes back, because a word ahead of the marker belongs to a request made before the restart.
 No request is made while the marker is on its way.
 A restart resumes at the word after ``fb_head`` after a tag error, a time-out or a reset of either FIFO, and moves the stream after a jump of the lag control.
-A watchdog counts the cycles in which a request or the marker is outstanding and nothing returns, and after 1,023 cycles it counts a tag error and restarts.
+A word read from the FIFO while both FIFOs were open is checked even if one of them has closed since, and the close then restarts the stream.
+A watchdog counts the cycles in which a request or the marker is outstanding and nothing returns, and after 1,024 cycles it counts a tag error and restarts.
+It is cleared a cycle after a return, so the count runs one cycle longer than its limit of 1,023.
 With 24 requests in flight and bursts of 16 reads between the writes, a request returns within about 60 cycles.
 
 Lag control
@@ -104,11 +120,18 @@ The threshold of 2,048 words above ``next_req`` keeps a restart, which begins up
 Scheduler
 ---------
 
-The ``sram_clk`` side takes one command entry a cycle into a stage register, and from there the write into the write queue (16 words) and the read into the read queue (32 entries).
-The read queue feeds two prefetch registers.
-The first decides whether its word is in the write queue, and the second is the head from which the scheduler works.
-The written tags in the write queue are consecutive, so a word is found by its offset from the oldest tag and read from its slot.
-An entry whose write tag does not follow the last queued tag waits in the stage until the write queue is empty, which happens only after a word was refused.
+The ``sram_clk`` side takes one command entry a cycle from the FIFO into a stage register, which hands the write to the write queue (16 slots) and the read to the read queue (32 entries) in the next cycle.
+An entry leaves the FIFO only while each queue has two free slots, one for the entry in the stage and one for its own, so the stage never waits for room.
+A write marked as a break waits in the stage until the write queue is empty, which happens only after a word was refused or the stream paused.
+The written words in the write queue are then consecutive, and the queue's slots are taken and freed in order.
+
+A read is sorted as it leaves the stage.
+Its word is queued if it lies fewer words back than the write queue holds, counting the entry's own write, and its slot follows from the distance.
+A queued read pins the write queue.
+No write is sent while a pinning read waits in the read queue or at the head, which keeps the sort true until the read is served.
+The write that leaves in the cycle of the sort is the oldest one, and a read of that word is sorted as a device read, which is decided later and so follows the write on the bus.
+It still pins, which only holds the writes a little longer.
+The head register is loaded straight from the read queue's RAM, and from the entry still on its way into that RAM when the queue has just one.
 
 The scheduler works in write or read mode and sends at most one device command a cycle.
 
@@ -123,18 +146,21 @@ The scheduler works in write or read mode and sends at most one device command a
      - 5 or more
    * - Read after a write
      - next cycle
-   * - Writes held while a read waits behind the head, unless this many writes are queued
-     - 4
+   * - Writes held while a pinning read waits
+     - all
+   * - Write sent, cycles after it left the stage
+     - 2 or more
    * - Bypass of the head read, when its word is queued
      - no bus cycle, any cycle
    * - Bypass while a device read is in flight
-     - waits, and no write leaves meanwhile
+     - waits, pinned meanwhile
    * - Marker at the head
      - returned like a bypass without data, in order behind device reads
 
 A bypass with data waits for the device reads ahead of it to return, so the return order never changes and no data needs to be stored beside the return pipe.
-While it waits, no write leaves the queue, so the word it needs stays there.
-The write hold lets a read that has not yet reached the head find its word still queued, which keeps the bypass in use at the shortest lag.
+A write is written into the queue's RAM a cycle after it leaves the stage, and is sent no earlier than the cycle after that, so the queue head never needs the word that is being written.
+A decision passes a command register next to the scheduler and a bus register before the I/O registers.
+Both are at the ``sram_clk`` edge, so they add to the device read round trip and not to the turnaround.
 
 Efficiency
 ~~~~~~~~~~
@@ -165,17 +191,19 @@ The path of the first sample of a word, from its ``st_valid`` cycle ``c`` to its
      - Time after the start of cycle ``c``
    * - Lanes 1 and 2 arrive, word and read request enter the command FIFO in cycle ``c + 3``
      - 30 ns
-   * - Pointer synchronizer, stage, read queue, both prefetch registers, read at the head
-     - 77.5 ns
-   * - Bypass register loaded
-     - 85 ns
+   * - Pointer synchronizer, stage, read taken into the read queue
+     - 52.5 ns
+   * - Head register loaded
+     - 60 ns
+   * - Bypass decided, bypass register loaded
+     - 67.5 ns
    * - Return FIFO written
-     - 92.5 ns
-   * - Pointer synchronizer, return register, return check, ``fb_valid`` in cycle ``c + 13``
-     - 130 ns
+     - 75 ns
+   * - Pointer synchronizer, return register, return check, ``fb_valid`` in cycle ``c + 12``
+     - 120 ns
 
-The measured latency is 13 cycles for every word at the shortest lag.
-The two synchronizers can each add one receiving cycle at another clock phase (1.75 cycles), and a device read ahead of the bypass adds at most 6 ``sram_clk`` cycles (4.5 cycles), so the bound is 19.25 cycles against the budget of 21.
+The measured latency is 12 cycles for every word at the shortest lag.
+The two synchronizers can each add one receiving cycle at another clock phase (1.75 cycles), and a device read ahead of the bypass adds at most 7 ``sram_clk`` cycles (5.25 cycles), so the bound is 19 cycles against the budget of 21.
 
 Resets
 ------
@@ -185,7 +213,7 @@ The datapath never stalls, so a word that completes while the command FIFO is cl
 
 A closed command FIFO loses what it held.
 Words that had entered the command FIFO but not yet the device are also lost when the ``sram_clk`` side is reset.
-That is at most 16 in the FIFO, 1 in the stage, 16 in the write queue and 1 in the command register, plus the 2 words that complete before the ``sys_clk`` side sees the FIFO close, 36 in all.
+That is at most 16 in the FIFO, 1 in the stage, 16 in the write queue, 1 in the command register and 1 in the bus register, plus the 2 words that complete before the ``sys_clk`` side sees the FIFO close, 37 in all.
 The ``sys_clk`` side therefore counts the 40 words up to the last one it pushed as possibly unwritten when it sees the FIFO close.
 The I/O registers have no reset, so a command already in them completes.
 
@@ -366,14 +394,22 @@ I/O cells
 ---------
 
 Every SRAM pin has its registers in its own I/O cell, on ``sram_clk``.
-Address, ``sram_ce_n``, ``sram_we_n`` and ``sram_oe_n`` use ``OFS1P3DX``, each data pin an ``OFS1P3DX`` for the data, an ``OFS1P3DX`` for the tristate control, ``DELAYF`` and ``IFS1P3DX`` around a ``BB``, and each clock pin an ``ODDRX1F`` with ``D0 = 0`` and ``D1 = 1``.
+Address pins use ``OFS1P3DX``, and ``sram_ce_n``, ``sram_we_n`` and ``sram_oe_n`` use ``OFS1P3BX``, whose preset makes them come up high at configuration.
+Each data pin has an ``OFS1P3DX`` for the data, an ``OFS1P3BX`` for the tristate control, which comes up releasing the pin, and ``DELAYF`` and ``IFS1P3DX`` around a ``BB``.
+Each clock pin has an ``ODDRX1F`` with ``D0 = 0`` and ``D1 = 1``.
+The preset inputs are tied low, and the power-up value comes from the registers' set mode, which the configuration loads with global set and reset enabled.
+This is checked in simulation and in the routed configuration, and has not been seen on a device.
 nextpnr-ecp5 0.11 packs all of them into the I/O logic of their pins, 60 cells on the top edge (``SIOLOGIC``) and 36 on the sides (``IOLOGIC``), with no flip-flop left in the fabric.
+The routed out-of-context design has ``OUTREG.REGSET`` at ``SET`` for the three control pins and ``TSREG.REGSET`` at ``SET`` for all 72 data pins, beside ``RESET`` for the data and input registers of the same cells.
 The I/O logic is packed only for pins with a location, so the out-of-context run takes the SRAM pin locations from ``constraints/drfm.lpf``.
-The input delays share one ``LOADN`` and one ``MOVE`` from a stepper that reloads tap 0 and then steps up to ``SRAM_RD_DELAY`` whenever the register changes.
 
 The I/O registers have no reset.
-The command bits behind them (``bus_ce``, ``bus_we`` and ``bus_run`` of ``sram_ctrl``) are cleared asynchronously by the reset of the ``sram_clk`` side, so the first edge of a clock that starts during the reset loads ``sram_ce_n``, ``sram_we_n`` and ``sram_oe_n`` high and releases the data pins.
-From configuration until that first edge the I/O registers hold 0, so those three pins are low and the data pins are driven while the device clock is stopped.
+The command bits behind them are set asynchronously by the reset of the ``sram_clk`` side, so a clock that starts during the reset keeps the device deselected and the data pins released.
+From configuration until the ``sram_clk`` side leaves its reset, ``sram_ce_n``, ``sram_we_n`` and ``sram_oe_n`` are high and the data pins are released, whether or not the clock runs.
+
+The write enable behind the tristate registers and the ``LOADN`` and ``MOVE`` of the input delays have one register for each half of the data pins, because a single ``LOADN`` register for both ends of the bus missed 177.8 MHz by 0.28 ns out of context.
+Synthesis merges registers of identical function, so each second copy differs only in taking its reset synchronously or asynchronously.
+The input delays are set by a stepper that reloads tap 0 and then steps up to ``SRAM_RD_DELAY`` whenever the register changes.
 
 Registers
 ---------
@@ -441,7 +477,7 @@ Protocol model
 ``proto/sramctl.m`` models the controller cycle by cycle in Murphi and is run by ``make model`` (target ``model-sram``).
 Each rule is one clock cycle of one side.
 ``sram_clk`` takes one or two cycles for each ``sys_clk`` cycle, which covers the 4:3 ratio at every phase.
-The model contains the packer, the read requests with their credits, the restart marker, the return check and the gap flags on the ``sys_clk`` side, both FIFOs with their pointer synchronizers and their joint reset, and on the ``sram_clk`` side the write queue, the read queue, the scheduler with bursts, turnaround and the bypass stalls, the command and I/O registers, the return pipe with the input capture, the device memory and the DQ bus.
+The model contains the packer, the read requests with their credits, the restart marker, the return check and the gap flags on the ``sys_clk`` side, both FIFOs with their pointer synchronizers and their joint reset, and on the ``sram_clk`` side the write queue, the read queue with the sort and the pins, the scheduler with bursts, turnaround and the bypass stalls, the command, bus and I/O registers, the return pipe with the input capture, the device memory and the DQ bus.
 
 .. list-table::
    :header-rows: 1
@@ -459,8 +495,8 @@ The model contains the packer, the read requests with their credits, the restart
      - 2, 2, 2
      - 16, 32, 16
    * - Return pipe, turnaround, words lost at a close
-     - 7, 5, 6
-     - 7, 5, 40
+     - 8, 5, 7
+     - 8, 5, 40
    * - Lag limit in words
      - 2
      - 522,240
@@ -480,7 +516,7 @@ A second run of the same file with ``FAULTS`` set to 1 lets the return FIFO lose
    * - Ownership
      - the DQ bus has one driver in every slot, no FIFO or queue takes an entry while full
    * - Data
-     - a word sent to the fine buffers is the word last written at its address, or lies in the gap range
+     - a word sent to the fine buffers is the word last written at its address, or lies in the gap range, and a read sorted as queued still finds its word in the write queue at the head
    * - Order
      - no tag error without an injected fault, and the requests in flight always equal the credits taken
    * - Deadlock
@@ -488,8 +524,9 @@ A second run of the same file with ``FAULTS`` set to 1 lets the return FIFO lose
    * - Capture
      - the return pipe samples the bus only in a slot that the device drives
 
-The model leaves out the prefetch registers, the command stage, the return register and the delayed write into the queue ram of the RTL, which add fixed latency and keep the order.
-It also leaves out the write hold that keeps writes queued for reads not yet at the head, the lag control and delay check, which it replaces by free choices of when to request and where to restart, and the timing inside a cycle.
+The model takes the head from its read queue and pops the FIFO straight into the queues.
+It leaves out the head register, the command stage, the return register, the delayed writes into the queue rams with the cycle a write waits for its own, and the pin counted a cycle late, which add fixed latency and keep the order.
+It also leaves out the return FIFO's decision a cycle ahead, which refuses only a word that the full FIFO would refuse anyway, the lag control and delay check, which it replaces by free choices of when to request and where to restart, and the timing inside a cycle.
 It stops at one reset per path and one fault per path.
 
 .. list-table:: Results of ``make model``
@@ -501,15 +538,17 @@ It stops at one reset per path and one fault per path.
      - Time
      - Result
    * - ``sramctl``
-     - 3,230,062
-     - 15,620,989
-     - 123 s
+     - 4,866,985
+     - 23,303,570
+     - 237 s
      - no error
    * - ``sramctl_faults``
-     - 995,482
-     - 4,405,946
-     - 39 s
+     - 1,850,800
+     - 8,087,814
+     - 98 s
      - no error
+
+The times are from a run on three cores of a loaded machine.
 
 Findings
 ~~~~~~~~
@@ -529,7 +568,8 @@ The model found two faults in the first protocol, and each has a named case in `
      - The watchdog also runs while the marker is outstanding.
      - "lost restart marker"
 
-Runs with a wrong constant show that the checks fire.
+Runs with a wrong constant or rule show that the checks fire.
+The last four rows were run on the earlier model, before the sort at the stage and the bus register.
 
 .. list-table::
    :header-rows: 1
@@ -538,6 +578,8 @@ Runs with a wrong constant show that the checks fire.
      - Result
    * - Turnaround of 3 cycles
      - DQ contention reported
+   * - Writes not held by the pins
+     - a queued read's word left the write queue
    * - 2 instead of 6 words counted as lost at a close, with word labels modulo 16, 8 device words, a lag limit of 6, one request in flight and no ``sys_clk`` reset
      - stale word sent without a gap flag, after 42.6 M states (268 s)
    * - 6 words counted as lost, same configuration
@@ -548,6 +590,7 @@ Runs with a wrong constant show that the checks fire.
      - no error
 
 The bound on the words lost at a close is therefore checked only in the larger configuration, which ``make model`` does not run because it takes longer than five minutes.
+That configuration has not been run again since the bus register added a word to the count, which is now 7 in the model and stays 40 in the RTL.
 In the configuration of ``make model`` the lag limit of 2 words makes the stream jump past every word lost at a close, so no lost word is ever read.
 
 The RTL and its testbench then decided the remaining choices.
@@ -560,7 +603,9 @@ The RTL and its testbench then decided the remaining choices.
    * - A write decided 4 cycles after a read leaves no margin against the device's drivers at the FPGA pin.
      - Turnaround of 5 cycles.
    * - A read requested a cycle after its word was written found the word already on the device, and every later read then waited behind a device read.
-     - The read goes in the same command entry as the word at the shortest lag, a bypass waits for the device reads ahead of it, and writes wait while reads are queued behind the head.
+     - The read goes in the same command entry as the word at the shortest lag, and a bypass waits for the device reads ahead of it.
+   * - Sorting each read against the write queue when it reached the head took a 20-bit subtraction behind the read queue's RAM, too slow for the head register at 177.8 MHz.
+     - The read is sorted when it leaves the stage, from its distance back, and pins the write queue until it is served. The pin replaces the earlier rule that held writes while reads were queued behind the head unless 4 writes were queued.
    * - A restart 1,023 words below the head triggered the next jump at once.
      - Jump forward only from 2,048 words, and restart near the oldest target when that is higher.
 
@@ -569,6 +614,7 @@ Verification
 
 ``tb/sram/run.sh`` runs the unit testbench under Icarus with the primitive models of ``sim/primitives`` and a model of the two devices (``tb/sram/sram_model.v``) that applies the assumed board delays and checks setup, hold and bus contention on both ends.
 It streams samples with a timestamp-derived pattern from power-up and checks every word sent to the fine buffers for its index sequence and its data.
+``sram_clk`` starts 300 ns after both resets were released, so the start of the clock inside the reset is covered.
 A word with wrong data passes only inside the gap range.
 The testbench sets ``GAP_SPAN`` of ``sram_delay`` to 8,192 words instead of ``2^19``, so that the gap range clears and opens again within the run.
 
@@ -577,69 +623,122 @@ The testbench sets ``GAP_SPAN`` of ``sram_delay`` to 8,192 words instead of ``2^
 
    * - Case
      - Checked
+   * - Power-up, clock stopped for 300 ns
+     - ``sram_ce_n``, ``sram_we_n`` and ``sram_oe_n`` high and every data pin released, sampled each nanosecond until the ``sram_clk`` side leaves its reset
    * - Startup at the shortest lag
-     - every read from the write queue, latency 13 cycles
+     - every read from the write queue, latency 12 cycles
    * - Device reads at a lag of 600 words
      - head 500 to 530 words above the target, check high
    * - Drift out and in, one word per 30 cycles
      - no jump, check high at every step
    * - Scenario jump to 3,000 words
-     - one jump, target served 2.0 us after it, 1,024 words held after 13.1 us, efficiency 84%
+     - one jump, target served 2.1 us after it, 1,024 words held after 13.1 us, efficiency 84%
    * - Back to 30 words
      - shortest lag reached, check high
    * - ``sram_clk`` reset with reads in flight, alone in mid-traffic
      - gap range covers the outage, stale words only inside it, no tag error, stream resumes
    * - ``sys_clk`` reset alone in mid-traffic
      - first word after the reset written once the FIFO opens, range from word 0 below it, stream resumes
-   * - Wrong tag, repeated word, lost word on the return path
+   * - Wrong tag, repeated word, lost word, forced at the return FIFO's write register
      - each counted as one tag error, no wrong word sent
    * - Lost restart marker, after a wrong tag
      - watchdog recovers, two tag errors
    * - Bus
      - no setup, hold or contention error at either end
 
-The result of the last run is 635 passed, 0 failed.
-The 13.1 us to fill all 1,024 words is longer than the "about 10 us" of the architecture, and it is set by the device bandwidth that the writes leave, so a jump restarts near the oldest target and the target is served again after 2.0 us.
+The result of the last run is 636 passed, 0 failed.
+With the control and tristate registers of the data pins changed back to ``OFS1P3DX``, the power-up case fails with 305 of 485 samples wrong.
+The 13.1 us to fill all 1,024 words is longer than the "about 10 us" of the architecture, and it is set by the device bandwidth that the writes leave, so a jump restarts near the oldest target and the target is served again after 2.1 us.
 
 Implementation
 --------------
 
 ``tb/sram/ooc.sh`` synthesizes the unit with ``synth_ecp5`` and places and routes it alone with ``nextpnr-ecp5 --out-of-context`` at 177.8 MHz for ``sram_clk`` and 133.3 MHz for ``sys_clk``, a third above the clocks, with seed 1.
 The fabric ports have no pins out of context, so this run alone uses ``--lpf-allow-unconstrained``.
+The same synthesis was also placed and routed with seeds 2 to 4 on both grades.
+
+.. list-table:: ``sram_clk``, MHz, against 177.8 out of context and 133.33 in the design
+   :header-rows: 1
+
+   * - Seed
+     - Grade 8
+     - Grade 7
+   * - 1
+     - 182.0
+     - 170.0
+   * - 2
+     - 188.4
+     - 169.5
+   * - 3
+     - 185.4
+     - 154.6
+   * - 4
+     - 193.0
+     - 169.8
+
+.. list-table:: ``sys_clk``, MHz, against 133.3 out of context and 100 in the design
+   :header-rows: 1
+
+   * - Seed
+     - Grade 8
+     - Grade 7
+   * - 1
+     - 142.0
+     - 125.0
+   * - 2
+     - 142.2
+     - 125.4
+   * - 3
+     - 134.6
+     - 114.7
+   * - 4
+     - 137.9
+     - 127.2
+
+Grade 8 meets both clocks with their third on every seed.
+Grade 7 misses the third on ``sram_clk`` by 4 to 13% and meets 133.33 MHz on every seed with 16% or more to spare.
+Grade 7 misses the third on ``sys_clk`` on every seed and meets 100 MHz with 14% or more.
+The slowest ``sram_clk`` paths left run from the return FIFO's full check to its write enables and from the scheduler's decision to the read queue's flags, and on ``sys_clk`` through the delay checks of ``sram_lag``, the request plan and the distance of a read back from its reference write.
 
 .. list-table::
    :header-rows: 1
 
    * - Result
-     - Grade 8
-     - Grade 7
-   * - Logic cells (``TRELLIS_COMB``), of which 119 distributed RAMs of 16 x 4
-     - 4,274
-     - 4,274
+     - Value
+   * - Logic cells (``TRELLIS_COMB``), of which 127 distributed RAMs of 16 x 4
+     - 4,029
    * - Flip-flops in the fabric
-     - 2,237
-     - 2,237
+     - 2,427
    * - I/O logic cells, all SRAM registers and delays
-     - 96
      - 96
    * - Block RAMs
      - 0
-     - 0
-   * - ``sram_clk``, against 177.8 MHz
-     - 134.6 MHz
-     - 106.6 MHz
-   * - ``sys_clk``, against 133.3 MHz
-     - 133.1 MHz
-     - 116.2 MHz
-
-Seeds 2 and 3 gave 138.8 and 132.2 MHz for ``sram_clk`` and 126.0 and 124.2 MHz for ``sys_clk`` at grade 8, and 118.2 and 111.6 MHz and 105.6 and 100.2 MHz at grade 7.
-Neither clock reaches the third above its frequency on either grade.
-Grade 8 meets ``sys_clk`` on all three seeds and 133.33 MHz for ``sram_clk`` on seeds 1 and 2, missing it by 1.1 MHz on seed 3.
-Grade 7 meets ``sys_clk`` on all three, with 0.2 MHz to spare on seed 3, and misses 133.33 MHz for ``sram_clk`` on all three.
-The worst ``sram_clk`` path on both grades runs from the full flag of the return FIFO to the write enable of its distributed RAM, inside the common library's ``async_fifo``.
-The worst ``sys_clk`` paths run through the return check, the watchdog, the request plan and the jump limits of ``sram_stream``.
-With unchanged ``sram_clk`` logic the grade-8 result moved between 124.7 and 154.8 MHz from one placement to the next.
 
 The customer's estimate for the unit is 2,500 LUTs and 8 block RAMs.
-The unit uses no block RAM because the library FIFO keeps its storage in distributed RAM, and 476 of its logic cells hold the FIFOs and queues.
-Further area is in the eight parallel delay checks (about 290 cells), the word index pipeline (about 280 cells) and the lane residue of the timestamp (about 150 cells).
+The unit uses no block RAM, because a block RAM's output needs a cycle more than the return check allows, and its FIFOs and queues keep their storage in distributed RAM.
+The table counts LUT4 equivalents of the synthesis (LUT4, 2 per CCU2C, 4 per DPR16X4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - LUT4 equivalents
+   * - ``sram_stream``
+     - 1,280
+   * - ``sram_lag``
+     - 952
+   * - ``sram_ctrl``, of which 220 in distributed RAM
+     - 734
+   * - Return FIFO, of which 168 in distributed RAM
+     - 334
+   * - Command FIFO, of which 120 in distributed RAM
+     - 172
+   * - Reset handshakes of both FIFOs
+     - 40
+   * - ``sram_io``
+     - 35
+   * - Unit
+     - 3,547
+
+The largest parts are the targets' delay checks with their scan (about 80 for each target, from a synthesis of ``sram_lag`` for one target), the status counters that the register map fixes at 16 and 32 bits (256 in carry chains), and the word index with the lane residue (about 240).
+The delay checks and the lag distances keep 24 bits, because a target's delay can drift without bound.

@@ -6,12 +6,13 @@ module tb_sram;
     parameter integer RD_DELAY = 15;
     parameter real    D_CLK    = 3.0;
 
-    // clocks from one pll: three sys_clk periods are four sram_clk periods
+    // clocks from one pll: three sys_clk periods are four sram_clk periods;
+    // sram_clk starts only after the resets were released
     reg sys_clk = 1'b0;
     reg sram_clk = 1'b0;
     always #5.0 sys_clk = !sys_clk;
     initial begin
-        #1.3;
+        #301.3;
         forever #3.75 sram_clk = !sram_clk;
     end
 
@@ -240,7 +241,25 @@ module tb_sram;
         end
     endtask
 
-    // faults forced on the return fifo write port, one cycle each
+    // power-up: the device is deselected and the data pins are released from
+    // configuration until the sram_clk side leaves its reset
+    integer powerup_samples = 0;
+    integer powerup_bad = 0;
+
+    initial begin
+        #0.5;
+        while (dut.sram_hold !== 1'b0) begin
+            powerup_samples = powerup_samples + 1;
+            if (sram_ce_n !== 1'b1 || sram_we_n !== 1'b1 || sram_oe_n !== 1'b1
+                || sram_dq !== {72{1'bz}})
+                powerup_bad = powerup_bad + 1;
+            #1.0;
+        end
+    end
+
+    // faults forced on the return fifo write port, one cycle each; a word is
+    // written at the end of the cycle in which ret_take_q is high, into the
+    // bank whose enable was set with it
     reg [80:0] held;
 
     task next_return;
@@ -248,7 +267,7 @@ module tb_sram;
         begin
             @(posedge sram_clk);
             #0.5;
-            while (!(dut.ret_wr_en && dut.ret_wr_data[80] == marker)) begin
+            while (!(dut.ret_take_q && dut.ret_wr_data[80] == marker)) begin
                 @(posedge sram_clk);
                 #0.5;
             end
@@ -270,9 +289,15 @@ module tb_sram;
             next_return(1'b0);
             @(posedge sram_clk);
             #0.5 force dut.ret_wr_data = held;
-            force dut.ret_wr_en = 1'b1;
+            force dut.ret_take_q = 1'b1;
+            force dut.ret_wr_valid = 1'b1;
+            force dut.ret_we_low = !dut.ret_wr_count[4];
+            force dut.ret_we_high = dut.ret_wr_count[4];
             @(posedge sram_clk);
-            #0.5 release dut.ret_wr_en;
+            #0.5 release dut.ret_take_q;
+            release dut.ret_wr_valid;
+            release dut.ret_we_low;
+            release dut.ret_we_high;
             release dut.ret_wr_data;
         end
     endtask
@@ -281,9 +306,9 @@ module tb_sram;
         input marker;
         begin
             next_return(marker);
-            force dut.ret_wr_en = 1'b0;
+            force dut.ret_take_q = 1'b0;
             @(posedge sram_clk);
-            #0.5 release dut.ret_wr_en;
+            #0.5 release dut.ret_take_q;
         end
     endtask
 
@@ -307,6 +332,10 @@ module tb_sram;
         sys_arst = 1'b0;
         sram_arst = 1'b0;
         wait_sys(3000);
+        check("power-up: deselected, data pins released",
+              powerup_bad == 0 && powerup_samples > 300);
+        $display("power-up: %0d samples, %0d with an active control pin or a driven data pin",
+                 powerup_samples, powerup_bad);
         mark;
         latency_on = 1'b1;
         wait_sys(3000);
