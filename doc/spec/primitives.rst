@@ -13,7 +13,7 @@ Every model starts with ```timescale 1ns / 1ps`` and runs in Icarus Verilog and 
 Verilator also needs ``--timescale 1ns/1ps`` when other files have no time unit.
 A netlist simulation reads these models together with ``common_sim.vh`` and ``ccu2c_sim.vh`` of the installed Yosys ECP5 library, with ``NO_INCLUDES`` defined, for the LUT, flip-flop, carry and I/O cells.
 RTL that instantiates CCU2C by name takes its model from ``ccu2c_sim.vh`` in the same way.
-Yosys maps IFS1P3DX, OFS1P3DX and BB to TRELLIS_FF and TRELLIS_IO, so those three models only appear in RTL simulation.
+Yosys maps IFS1P3DX, OFS1P3DX, OFS1P3BX and BB to TRELLIS_FF and TRELLIS_IO, so those models only appear in RTL simulation.
 A cell input that is left open reads as zero in Verilator, so clock enables of DP16KD and MULT18X18D must be connected.
 
 .. list-table::
@@ -61,6 +61,10 @@ A cell input that is left open reads as zero in Verilator, so clock enables of D
      - ECP5 and ECP5-5G sysDSP Usage Guide, MULT18X18D
    * - IFS1P3DX, OFS1P3DX
      - D flip-flop with clock enable SP and asynchronous clear CD
+     - GSR
+     - Lattice FPGA Libraries Reference Guide
+   * - OFS1P3BX
+     - D flip-flop with clock enable SP and asynchronous preset PD, which starts at 1
      - GSR
      - Lattice FPGA Libraries Reference Guide
    * - BB
@@ -408,7 +412,7 @@ The totals go to ``build/results/prims.txt``.
      - eight configurations against a bit-level reference on two clocks
    * - ``test_MULT18X18D``
      - products for every sign combination, register stages, CE and RST
-   * - ``test_IFS1P3DX``, ``test_OFS1P3DX``, ``test_BB``
+   * - ``test_IFS1P3DX``, ``test_OFS1P3DX``, ``test_OFS1P3BX``, ``test_BB``
      - against the expected behaviour and, in Icarus, against TRELLIS_FF and TRELLIS_IO of the Yosys library
    * - ``test_reset_bridge``, ``test_sync_bit``, ``test_sync_pulse``
      - release edge, assertion without a clock, synchronizer depth, pulse counts with resets of each side

@@ -53,6 +53,8 @@ prims test_IFS1P3DX   icarus    cells   -
 prims test_IFS1P3DX   verilator plain   -
 prims test_OFS1P3DX   icarus    cells   -
 prims test_OFS1P3DX   verilator plain   -
+prims test_OFS1P3BX   icarus    cells   -
+prims test_OFS1P3BX   verilator plain   -
 prims test_BB         icarus    cells   -
 prims test_BB         verilator plain   -
 lib   test_reset_bridge   icarus    plain  -
