@@ -43,7 +43,7 @@ Every stage is redone when the content of its inputs changes, not their dates.
 
 This section is rewritten at every landing.
 
-The synthesis and test figures come from `make ci` on a clean checkout of commit `bd96ddb` (6 minutes 48 seconds on the 15-core machine, 659,353 checks passed, 0 failed); the commits after it change only documents and run records. The model's statistics come from `runs/model_stats.md` as committed in `d154824`; the model has changed since only in what a reset does to the equalizer taps, which the statistics do not exercise. The out-of-context figures come from `runs/2026-12-21-ooc.md` (commit `faca0e5`) and, for the units changed after it, from the runs named in their commit messages; the place-and-route figures come from `runs/2026-12-21-pnr-congestion.md`.
+The synthesis and test figures come from `make ci` on a clean checkout of commit `bd96ddb` (6 minutes 48 seconds on the 15-core machine, 659,353 checks passed, 0 failed); the commits after it change only documents and run records. The model's statistics come from `runs/model_stats.md` as committed in `d154824`; the model has changed since only in what a reset does to the equalizer taps, which the statistics do not exercise. The out-of-context figures come from the second run of `runs/2026-12-21-ooc.md` (commit `2815715`); the place-and-route figures come from `runs/2026-12-21-pnr-congestion.md`.
 
 ### Met
 
@@ -71,11 +71,11 @@ The synthesis and test figures come from `make ci` on a clean checkout of commit
 
 Each item gives its reason; the record or document named holds the detail.
 
-1. **Place and route.** The whole image has not been routed yet. It fills 63% of the logic cells (77% before the register file moved into block RAM), and thirteen attempts on grade 8 with both placers, both routers, a floorplan of the target channels, placement that is not timing-driven and the router's alternative weights stopped with 14,500 to 21,000 overused wires, or were still running when this landing was made (`runs/2026-12-21-pnr-congestion.md`; earlier attempts in `runs/2026-12-21-first-pnr.md`). The overuse lies in the short wires and slice inputs around the target channels' multipliers, above all in the parameter engine and the carrier rotator; the record lists the fixes in order. So no routed timing, hold analysis, crossing bound, four-seed run or bitstream exists, and grade 7 has not been attempted. After placement nextpnr estimated `sys_clk` at 65 MHz, `reg_clk` at 89 MHz, `sram_clk` at 80 MHz and `adc_clk` at 85 MHz, so the routed image will also miss timing on every fabric clock but `eth_rx_clk` and `mon_clk`.
-2. **Units below their out-of-context margin** (a third above their clock, `make ooc`). On grade 8, after the fixes of this landing: `udp_engine` on `reg_clk` (149 to 156 MHz against 166.7), `snapshot` on `reg_clk` (one seed of four at 160 MHz), the equalizer chain (one seed of four at 133.0 MHz after the restore of `c5825c0`), and one capture seed that stops on a hold violation of -0.09 ns inside the `meas_clk` synchronizer. `hop_table` (154 to 173 MHz), the target channel (140 to 144 MHz), `target_regs` (170 to 193 MHz on `reg_clk` with `reg_bus`) and the SRAM controller (182 to 193 MHz on `sram_clk`) now meet it; those four figures come from the unit scripts of their commits, not yet from one `make ooc` run. On grade 7 the target channel (120 to 124 MHz: the fine buffer's block RAM clock-to-output and the lane choice behind it; the RAM's output register would cost a sample of latency), the SRAM controller's `sys_clk` (115 to 127 MHz), `target_regs` with `reg_bus` (141 to 158 MHz), the capture's `adc_clk`, `pulse_history`, the equalizer chain and `regs_file` miss it. The stamp that `sample_crossing` adds to each word puts a gate between the detector's trailing-edge decision and the crossing register, which `doc/spec/detector.rst` asks to be direct; the capture harness drives the events from registers, so that path is not timed.
+1. **Place and route.** The whole image has not been routed yet. It fills 63% of the logic cells (77% before the register file moved into block RAM), and fourteen attempts on grade 8 today with both placers, both routers, a floorplan of the target channels, placement that is not timing-driven and the router's alternative weights stopped with 12,900 to 21,000 overused wires; the best (timing-driven, floorplan, alternative weights) was still falling by about 100 wires an iteration when this landing was made (`runs/2026-12-21-pnr-congestion.md`; earlier attempts in `runs/2026-12-21-first-pnr.md`). The overuse lies in the short wires and slice inputs around the target channels' multipliers, above all in the parameter engine and the carrier rotator; the record lists the fixes in order. So no routed timing, hold analysis, crossing bound, four-seed run or bitstream exists, and grade 7 has not been attempted. After placement nextpnr estimated `sys_clk` at 65 MHz, `reg_clk` at 89 MHz, `sram_clk` at 80 MHz and `adc_clk` at 85 MHz, so the routed image will also miss timing on every fabric clock but `eth_rx_clk` and `mon_clk`.
+2. **Units below their out-of-context margin** (a third above their clock; `make ooc` on `2815715`, `runs/2026-12-21-ooc.md`, second run: 26 verdicts passed, 16 failed). On grade 8: `sram_delay` on both clocks (`sram_clk` 166 to 177 MHz against 177.8, `sys_clk` 124 to 129 MHz against 133.3, in the request queue and the command FIFO), `udp_engine` on `reg_clk` (150 to 154 MHz against 166.7), `snapshot` on `reg_clk` (one seed of four at 160 MHz), the equalizer chain (one seed at 133.0 MHz), one capture seed that stops on a hold violation of -0.09 ns inside the `meas_clk` synchronizer, and `regs_file` over its 2,000-LUT budget (2,640). `hop_table` (154 to 173 MHz), the target channel (140 to 144 MHz) and `target_regs` (179 to 195 MHz on `reg_clk`) now meet it. On grade 7 the capture's `adc_clk` (124 to 128 MHz), `pulse_history`, the target channel (120 to 124 MHz: the fine buffer's block RAM clock-to-output and the lane choice behind it; the RAM's output register would cost a sample of latency), `target_regs`, the equalizer chain, `sram_delay`, `regs_file`, `udp_engine`, `snapshot` and `supervisor` miss it. The stamp that `sample_crossing` adds to each word puts a gate between the detector's trailing-edge decision and the crossing register, which `doc/spec/detector.rst` asks to be direct; the capture harness drives the events from registers, so that path is not timed.
 3. **Estimates exceeded.** 125 multipliers against the plan's 112, because each target channel uses nine (two for the unit vector's Taylor correction). The target channel takes 3,357 LUT equivalents against 3,400 but about 3,540 after placement, and the SRAM controller 3,547 against 2,500; the pulse history (2,700) has no line in the estimate.
 4. **Minimum pin-to-pin latency.** The stages added up to 86 samples as measured and 92 with the SRAM path's derived worst case, against the plan's 90. The SRAM path has since lost a cycle (13 to 12 measured in `tb/sram`, worst case 19.25 to 19.0), so the sum is 85 and 91.75, not yet measured again at the top level; the 1 us targets keep about 8 samples of margin instead of 10 in the worst case.
-5. **Release runs not done on this commit:** the full-length top-level set (`make tb-top-full`, including the 12 ms range-rate run that covers R1 and the 5 ms SRAM reset), line coverage (94.2% on an earlier tree), the netlist smoke test (2,900 of 2,900 samples equal on the tree of `c5825c0`), the four-state Icarus run (12 passed, 0 failed on the SRAM controller's tree), `make ooc` on one commit, four seeds and the bitstream. `make model` was last run per model: the register protocol on `0155749`'s model at 4 threads, where the `resets` configuration took 319 s, above the 240 s that `mk/model_reg.mk` allows on a loaded machine, and the SRAM pipeline on `34d8443`'s model in 237 s on three cores; its larger configuration, which bounds the words lost at a close, was not rerun.
+5. **Release runs not done on this commit:** the full-length top-level set (`make tb-top-full`, including the 12 ms range-rate run that covers R1 and the 5 ms SRAM reset), line coverage (94.2% on an earlier tree), the netlist smoke test (2,900 of 2,900 samples equal on the tree of `c5825c0`), the four-state Icarus run (12 passed, 0 failed on the SRAM controller's tree), four seeds and the bitstream. `make model` passes on `2815715` (7 minutes 51 seconds: the register protocol's four configurations in 4 to 84 s, the SRAM pipeline's two in 198 and 77 s on 15 cores); on a loaded machine the 240 s limit of each run can be reached, and the SRAM model's larger configuration, which bounds the words lost at a close, was not rerun.
 6. **Echoes after a recovery.** The first 11 samples of an echo can still be a code off the model after a crossing gap when a pulse was found while the ADC clock was stopped or sending its test pattern, when a pulse starts less than 15 samples after the stream resumes, or when the live bank was not loaded or was swapped while the crossing was closed (`doc/specification.rst`, "Echoes after a recovery").
 7. **Not built or not tested.** The descriptor stream has no test. `SOFT_RESET` keeps the hop table's live bank, which the plan says it clears.
 8. **PHY management.** A `reg_clk` reset in the middle of an MDIO write frame leaves the PHY to complete the write with the next frame's preamble ones, so that PHY register must be written again, and the frame after the reset may be lost (`doc/interface.rst`, PHY management).

@@ -170,3 +170,41 @@ The crossings are bounded from the routed image by `scripts/cdc_check.py`.
 In the `supervisor` unit, `supervisor`, `fe_spi` and `trigger` share only their clocks and resets, because their handshake ports have different names. That handshake crosses from `mon_clk` to `reg_clk`, so no same-clock path is lost.
 `super_fill` is not in the table.
 The Yosys and nextpnr versions are not inputs of a stage, so a new tool version needs `rm -rf build/ooc` to redo the runs.
+
+## Second run, after the timing fixes
+
+Design: commit `2815715`. Run: `make ooc OOC_JOBS=8` (eight nextpnr runs side by side), 10 minutes 35 seconds; result `ooc: 26 passed, 16 failed`. nextpnr gives the same result for the same netlist and seed, so units that did not change repeat their first-run figures.
+Clocks other than the ones below (`meas_clk`, the phase clock, `ref_clk`, `mon_clk`) meet their targets by a wide margin and are left out.
+
+| Unit | Clock | Target | Grade 8 worst to best | Met | Grade 7 worst to best | Met |
+|---|---|---|---|---|---|---|
+| `capture` | `adc_clk` | 133.3 | 139.2 to 144.1 | 4 of 4 | 124.0 to 127.6 | 0 of 4 |
+| `capture` | `sys_clk` | 133.3 | 169.1 to 175.3 | 4 of 4 | 147.8 to 155.0 | 4 of 4 |
+| `pulse_detect` | `clk` | 133.3 | 157.1 to 172.3 | 4 of 4 | 134.6 to 147.4 | 4 of 4 |
+| `pulse_history` | `sys_clk` | 133.3 | 135.0 to 142.5 | 4 of 4 | 114.8 to 122.6 | 0 of 4 |
+| `hop_table` | `reg_clk` | 166.7 | 223.9 to 253.3 | 4 of 4 | 179.4 to 204.8 | 4 of 4 |
+| `hop_table` | `sys_clk` | 133.3 | 153.8 to 172.7 | 4 of 4 | 136.1 to 147.8 | 4 of 4 |
+| `target_channel` | `sys_clk` | 133.3 | 139.8 to 143.7 | 4 of 4 | 119.5 to 124.0 | 0 of 4 |
+| `target_regs` | `reg_clk` | 166.7 | 179.3 to 194.9 | 4 of 4 | 160.3 to 168.0 | 1 of 4 |
+| `target_regs` | `sys_clk` | 133.3 | 180.1 to 194.4 | 4 of 4 | 152.5 to 167.1 | 4 of 4 |
+| `eqhist` | `sys_clk` | 133.3 | 133.0 to 150.2 | 3 of 4 | 119.9 to 134.0 | 1 of 4 |
+| `sram_delay` | `sys_clk` | 133.3 | 123.8 to 128.6 | 0 of 4 | 105.4 to 119.5 | 0 of 4 |
+| `sram_delay` | `sram_clk` | 177.8 | 166.4 to 176.7 | 0 of 4 | 148.8 to 168.3 | 0 of 4 |
+| `regs_file` | `reg_clk` | 166.7 | 182.5 to 197.0 | 4 of 4 | 163.2 to 167.5 | 2 of 4 |
+| `regs_file` | `adc_clk` | 133.3 | 211.6 to 235.5 | 4 of 4 | 189.7 to 210.4 | 4 of 4 |
+| `regs_file` | `sys_clk` | 133.3 | 230.8 to 244.6 | 4 of 4 | 196.9 to 227.8 | 4 of 4 |
+| `regs_file` | `sram_clk` | 177.8 | 251.8 to 291.3 | 4 of 4 | 238.6 to 265.0 | 4 of 4 |
+| `udp_engine` | `reg_clk` | 166.7 | 150.4 to 153.9 | 0 of 4 | 121.3 to 134.5 | 0 of 4 |
+| `udp_engine` | `eth_rx_clk` | 166.7 | 181.8 to 215.1 | 4 of 4 | 160.2 to 193.5 | 1 of 4 |
+| `snapshot` | `sys_clk` | 133.3 | 161.8 to 173.3 | 4 of 4 | 135.2 to 154.2 | 4 of 4 |
+| `snapshot` | `reg_clk` | 166.7 | 160.3 to 192.8 | 3 of 4 | 161.5 to 165.1 | 0 of 4 |
+| `supervisor` | `adc_clk` | 133.3 | 702.2 to 740.7 | 4 of 4 | 610.9 to 654.0 | 4 of 4 |
+| `supervisor` | `reg_clk` | 166.7 | 187.3 to 198.4 | 4 of 4 | 160.3 to 193.9 | 3 of 4 |
+| `supervisor` | `sys_clk` | 133.3 | 216.8 to 247.8 | 4 of 4 | 194.7 to 219.4 | 4 of 4 |
+| `descriptor_tx` | `sys_clk` | 133.3 | 220.5 to 258.3 | 4 of 4 | 177.5 to 213.9 | 4 of 4 |
+| `descriptor_tx` | `reg_clk` | 166.7 | 281.0 to 334.0 | 4 of 4 | 274.2 to 305.2 | 4 of 4 |
+| `mdio_master` | `reg_clk` | 166.7 | 227.4 to 235.1 | 4 of 4 | 191.7 to 201.3 | 4 of 4 |
+
+`hop_table`, `target_channel` and `target_regs` now meet grade 8 on every seed (86 to 98, 125 to 133 and 71 to 75 MHz in the first run).
+`sram_delay` misses grade 8 in this flow on both clocks (`sram_clk` 166 to 177 MHz, worst paths from the stage and pin registers into the request queue; `sys_clk` 124 to 129 MHz, from the command FIFO's open flag and write data into its storage), although its own script at the commit of the change gave 182 to 193 MHz; this flow synthesizes with `-nowidelut` and places the unit with its pins from `constraints/drfm.lpf`, so its figures are the ones that count.
+Capture seed 4 of grade 8 stops on a hold violation inside the `meas_clk` synchronizer, as in the first run; `regs_file` exceeds its 2,000-LUT budget with 2,640.
