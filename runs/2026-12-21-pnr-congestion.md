@@ -17,7 +17,7 @@ Every run used nextpnr-0.11.1, `--85k --package CABGA381 --speed 8 --ignore-rel-
 | a2 | HeAP, seed 2, floorplan, `--placer-heap-beta 0.75` | 731,309 | router2 | 55,787 at iteration 3; stopped |
 | a3 | static, seed 3, floorplan, `--no-tmdriv` | 525,038 | router2 | 16,560 at iteration 8, 17,136 at iteration 10 |
 
-Later runs used the netlists of later commits of the same day: `f534d04` (runs c, `target_regs` pipelined with 49 instead of 150 DPR16X4, 48,553 LUT4 equivalents) and `dc49022` (runs d, hop table and target requests registered, 49,226 LUT4 equivalents and 43,711 flip-flops), and run e the netlist of a parameter engine with chunk registers (branch `wt-params`, not merged).
+Later runs used the netlists of later commits of the same day: `f534d04` (runs c, `target_regs` pipelined with 49 instead of 150 DPR16X4, 48,553 LUT4 equivalents) and `dc49022` (runs d, hop table and target requests registered, 49,226 LUT4 equivalents and 43,711 flip-flops), and run e the netlist of a parameter engine with chunk registers (not merged).
 
 | Run | Netlist | Placer, options | Placed wirelength | Last state |
 |---|---|---|---|---|
@@ -26,7 +26,7 @@ Later runs used the netlists of later commits of the same day: `f534d04` (runs c
 | c3 | `f534d04` | static, seed 5, floorplan, `--no-tmdriv`, `--parallel-refine` | 544,602 | 17,568 at iteration 9; stopped |
 | d1 | `dc49022` | static, seed 3, floorplan, `--no-tmdriv`, `--router2-alt-weights` | 562,612 | 17,515 at iteration 13 |
 | d2 | `dc49022` | static, seed 1, floorplan, `--router2-alt-weights` | 558,256 | 13,824 at iteration 27 and 12,891 at iteration 38, still falling by about 100 an iteration when this record was written |
-| e1 | `wt-params` | as d2 | 591,241 | 21,699 at iteration 8, against 19,886 for d2 at the same iteration |
+| e1 | trial engine on `dc49022` | as d2 | 591,241 | 21,699 at iteration 8, against 19,886 for d2 at the same iteration |
 
 With the alternative weights router2 keeps lowering the overuse past the iterations at which the default weights turn back up, but at 100 to 150 wires an iteration (one to two minutes each on this machine) it would need about a hundred more iterations, and the fall slows as it goes.
 The later netlists place with better estimates (d2: `sys_clk` 65.1 MHz, `reg_clk` 88.7 MHz, `sram_clk` 79.9 MHz, `adc_clk` 84.6 MHz, against 57.0, 62.4, 80.4 and 82.5 MHz for p1), because the hop table's grant, the target requests and `target_regs` are now registered.
@@ -60,7 +60,7 @@ The parameter engine multiplexes seven operands of 18 bits into one multiplier a
 ## Fixes, in order
 
 1. The parameter engine's operand multiplexers become shift registers that present the next 18-bit chunk to the multiplier, and its accumulator shifts by a fixed 18 bits, so each multiplier input has one source.
-   A first version (branch `wt-params`, not merged) loads three chunk registers only when a step is entered and moves the accumulator down 18 bits between places: every output keeps its value and cycle (`tb/target` and the top-level CI set pass, and a side-by-side bench of the two engines found no difference in 24,000 echoes), the sources behind each multiplier input fall from 124 to 37, but the engine's flip-flops with ten or more sources rise from 99 to 126, each channel gains 110 LUT4 and 122 flip-flops, and its fmax falls from 140 to 144 MHz to 135 to 139 MHz. Run e1 places and routes it with the options of d2: its wirelength is 6% longer and its overuse at iteration 8 is 9% higher, so this version does not help and is not merged.
+   A first version (not merged) loads three chunk registers only when a step is entered and moves the accumulator down 18 bits between places: every output keeps its value and cycle (`tb/target` and the top-level CI set pass, and a side-by-side bench of the two engines found no difference in 24,000 echoes), the sources behind each multiplier input fall from 124 to 37, but the engine's flip-flops with ten or more sources rise from 99 to 126, each channel gains 110 LUT4 and 122 flip-flops, and its fmax falls from 140 to 144 MHz to 135 to 139 MHz. Run e1 places and routes it with the options of d2: its wirelength is 6% longer and its overuse at iteration 8 is 9% higher, so this version does not help and is not merged.
 2. The hop table's read data, the pulse history's read data and the timestamp are registered once per pair of target channels, so each broadcast crosses the die once and fans out locally.
 3. The target channels' unit-vector correction uses the top bits of the table value in logic instead of two multipliers, which brings each channel to the seven multipliers of the plan and the image to 109.
 4. Datapath registers that never need a reset (multiplier pipelines, sample delay lines) lose it, which frees the slices' reset inputs and lets flip-flops pack with any logic.
